@@ -1,0 +1,419 @@
+Jaufen-LDPC specification
+=========================
+
+Jaufen-LDPC is the key reconciliation decoder of the QKD post-processing chip.
+It takes Bob's sifted key and Alice's syndrome, runs layered offset min-sum over
+a spatially coupled quasi-cyclic (SC-LDPC) code in a sliding window, asks Alice
+for punctured bits when a position fails its check, and hands the corrected key
+to privacy amplification. It is one flat block, ``jaufen_ldpc``, in IHP SG13G2
+at 115 MHz with about 32,000 standard cells and ten SRAM macros.
+
+This document is the plan of record. What is seen at the ports and registers is
+specified in the interface description (*Jaufen-LDPC interface*), and the
+results of the design review are kept in *Jaufen-LDPC design review*. The
+reference model in ``model/`` follows this document bit for bit.
+
+Sizes
+-----
+
+=============================  =========  ======================================
+quantity                       value      derivation
+=============================  =========  ======================================
+lanes (``LANES``), circulant Z 32         one circulant is one memory word
+block columns a position       64         64 x Z = 2,048 bits a position
+row groups a position          12         12 x Z = 384 syndrome bits
+edges a row group              16         64 columns x 3 edges / 12 row groups
+window                         5          positions t to t+4, 60 row groups
+coupling memory                2          rows of t touch columns of t-2..t
+posterior slots                8          t-2 .. t+4 and the slot being loaded
+syndrome slots                 8          position n in slot n mod 8
+message words                  960        60 row groups x 16 edges
+=============================  =========  ======================================
+
+The code
+--------
+
+Position t owns 64 block columns and 12 row groups. A row group holds Z rows,
+and row i of a row group is handled by lane i. Each block column c of position
+t has exactly three edges, one in a row group of each of the positions t, t+1
+and t+2. We call the edge in position t+k's row group the component k edge of
+the column (k = 0, 1, 2). Seen from a row group of position p, its edges go to
+columns of positions p, p-1 and p-2.
+
+Each edge carries a row number r(k, c) in 0..11 and a shift s(k, c) in
+0..Z-1. Row i of row group (p, r) contains bit ``(i + s) mod Z`` of column c
+of position p-k, for every edge (k, c) with r(k, c) = r. The rows are assigned
+as
+
+.. math::
+
+   r(k, c) = (\pi_k(c) + 4k) \bmod 12
+
+where each pi_k is a fixed permutation of 0..63. Each component puts six edges
+in four of the rows and five in the other eight, and the offset of 4k rotates
+the heavy rows, so that every row group has exactly 16 edges. The permutations
+and the shifts are drawn by ``model/code.py`` from a fixed seed, with shifts
+chosen so that the base graph has no cycle of length four. The same script
+writes ``rtl/code_table.sv``. Within a row group, edges are listed in order of
+k (0 first) and then c.
+
+The parity target of row i of row group (p, r) is the syndrome bit that Alice
+sends for it. Alice computes it over her own key with the same rows, so Bob's
+decoder drives each row's parity towards Alice's syndrome bit.
+
+The key block is terminated at both ends. Positions -2 and -1 (before the
+first) and positions N and N+1 (after the last, N being the block length) are
+known to be all zeros. Alice sends the syndrome of positions 0 to N+1, so the
+row groups of the two terminating positions are checked too. Row groups of
+positions above N+1 do not exist.
+
+Number formats
+--------------
+
+=================  ======================  =====================================
+value              format                  range
+=================  ======================  =====================================
+channel value      6-bit two's complement  +M for a received 0, -M for a 1,
+                                           0 for a punctured bit
+posterior P        7-bit two's complement  -64..+63, saturating
+pin flag           1 bit                   stored beside P (8 bits a lane)
+variable-to-check  7-bit two's complement  -63..+63, saturating
+check-to-variable  4-bit sign-magnitude    -7..+7, zero stored as ``0000``
+=================  ======================  =====================================
+
+A positive value means that the bit is more likely 0. The hard decision of a
+lane is the sign bit of P, so P = 0 decides 0. A pinned bit is stored as P =
++63 (for 0) or -63 (for 1) with its pin flag set.
+
+Decoding arithmetic
+-------------------
+
+A row group is processed in a read pass and a write pass over its 16 edges.
+For each edge, the lane sees the posterior byte of its row (after the forward
+rotation) and the stored check-to-variable message c2v of that edge and row.
+
+Read pass, for each edge e:
+
+* If the edge goes to a final column (a column of position t-2 or t-1 of the
+  current window step), or the lane's pin flag is set, the lane sends a fixed
+  message: v2c = -63 if P < 0, else +63.
+* Otherwise v2c = sat63(P - c2v), where c2v is 0 while the row group is fresh
+  (see below) and sat63 clamps to -63..+63.
+* The lane stores v2c and the pin flag in entry e of its 16-entry buffer, and
+  updates its tracker with m = |v2c| and s = sign(v2c). On the first edge the
+  tracker starts as min1 = m, index = e, min2 = 63, parity = s. On the others,
+  if m < min1 then min2 = min1, min1 = m and index = e; else if m < min2 then
+  min2 = m; parity = parity XOR s.
+
+Write pass, for each edge e, in the same order:
+
+* other = min2 if e = index, else min1.
+* magnitude = min(7, max(0, other - offset)), with the offset from the
+  working registers (reset value 1).
+* sign = parity XOR sign(v2c of e) XOR the row's syndrome bit. A zero
+  magnitude is stored with sign 0.
+* If the lane's entry has its pin flag set, the new posterior is the stored
+  v2c (+63 or -63) with the pin flag set. Otherwise the new posterior is
+  sat64(v2c + c2v_new), clamped to -64..+63, with the pin flag clear.
+* The new c2v is written to the message store and the new posterior to the
+  posterior store, except for an edge to a final column, where neither is
+  written.
+
+Because every row group has at most one edge to each column, no posterior word
+is read twice in one row group. Ties in the tracker give the same results in
+any edge order.
+
+Window schedule
+---------------
+
+A key block of N positions (N from 1 to 65,533) is decoded in N window steps.
+Step t covers the row groups of positions t to t+4 that exist, that is up to
+N+1. Columns of t-2 and t-1 are read but final.
+
+#. The step waits until positions t to min(t+4, N+1) are loaded and their
+   syndromes have arrived.
+#. It runs ``ITERATIONS`` layered iterations. One iteration processes the row
+   groups in order of position (t first) and then row (0 to 11).
+#. The check pass recomputes the parity of every row of the row groups of
+   positions t, t+1 and t+2 (those up to N+1) from the hard decisions, XORed
+   with the syndrome. Position t passes if every one of these rows is zero.
+   Each bit of t is in one row of each of those three positions, so every
+   parity check that contains a bit of t is part of its verdict.
+#. If t fails, reveal rounds follow (see *Reveal loop*).
+#. Position t is output with its status, its columns become final for the two
+   following steps, and position t+5 is admitted.
+
+A row group's 16 message words are reused by the row group that replaces it
+in the window: row group (p, r) uses message words ``16 x ((p mod 5) x 12 + r)``
+to that plus 15. Each of the 60 row groups has a fresh flag, set when its
+position is admitted and at core reset. While the flag is set, the read pass
+uses c2v = 0, and the row group's first write pass clears it. No cycles are
+spent clearing the message store.
+
+Block start and end
+-------------------
+
+The block-start command copies the shadow registers into the working
+registers, clears the failed state, builds the puncture map and writes
+positions -2 and -1 as pinned zeros (+63 with the pin flag) into slots 6 and 7.
+Positions 0 to 4 (those below N) are then loaded from ``key_in``, and N and
+N+1 are written as pinned zeros when they are admitted. The block ends when
+the status word of position N-1 has been accepted on ``key_out``.
+
+Puncturing and reveal
+---------------------
+
+The reveal schedule is a list of up to 512 entries, each naming one bit of a
+position: entry bits [10:5] are the block column and bits [4:0] the lane. The
+first P entries (register ``PUNCTURED``) are punctured in every position of the
+block. Block start builds a 64-word puncture map in the window state memory,
+word c holding one bit per lane of column c. The input stage writes channel
+value 0 for every punctured bit. Entries are expected to be distinct. A
+repeated entry punctures its bit once and is revealed twice with the same
+value.
+
+Reveal loop
+~~~~~~~~~~~
+
+When position t fails its check, reveal round k (k = 1, 2, ...) covers entries
+(k-1) x R to min(k x R, P) - 1, R being ``REVEAL_SIZE`` (1 to 32).
+
+#. If k exceeds ``ROUND_LIMIT`` or no entry is left, t is output as failed
+   (cause 1).
+#. Otherwise the decoder sends a reveal request for round k of position t and
+   waits for the answer. A timeout ends the round and t is output as failed
+   (cause 2).
+#. The answer's revealed-values word carries bit j for entry (k-1) x R + j.
+   Each revealed bit is pinned into the posterior store with one masked write
+   (+63 for 0, -63 for 1, pin flag set), with the edge pipeline drained.
+   The other lanes of the word keep their values, because the bit masks select
+   the lane's eight bits.
+#. Decoding resumes from the saved check messages for ``REVEAL_ITERATIONS``
+   iterations over the whole window, as in step 2 of the window schedule, and
+   the check pass runs again.
+
+Failed block
+~~~~~~~~~~~~
+
+Once a position has been output as failed, the decoder cannot rely on the rest
+of the block. Its columns are final with at least one wrong bit, and that bit
+sits in rows of t+1 and t+2, where it would either spend every reveal round of
+a correct position or be matched by a wrong flip. The block is therefore marked
+failed. Every later position of the block is output as failed (cause 3) with
+the hard decisions it holds at that moment, no further iterations, checks or
+requests are made for the block, and answers that still arrive are dropped.
+Positions not yet loaded are still taken from ``key_in``, so the upstream link
+never hangs, and go straight to the output.
+
+Link protocol
+-------------
+
+The decoder asks for everything that arrives on ``syn_in``. It sends two kinds
+of request on ``rvl_out``, and the peer answers each request, in request
+order, with a header word equal to the request word followed by the payload.
+
+=============  ==========  =======================================
+field          bits        value
+=============  ==========  =======================================
+kind           [31]        0 syndrome request, 1 reveal request
+session        [30:24]     ``SESSION`` working register
+tag            [23:20]     request counter, +1 for each request sent
+round          [19:16]     k for a reveal request, 0 for a syndrome
+position       [15:0]      sequence number of the position in the block
+=============  ==========  =======================================
+
+A syndrome answer carries 12 words, word r holding the syndrome of row group
+r, bit i for row i. A reveal answer carries one revealed-values word.
+
+Outstanding requests are kept in request order. The receiver expects a header
+whenever it is not inside a payload. A header is accepted only if it equals the
+oldest outstanding request word. Any other word, including a word that arrives
+with nothing outstanding, is dropped. Each dropped word increments the
+``DROPPED`` register and sets the dropped-word interrupt status. Because the
+header holds the session, an answer to a request made before a core reset is
+dropped once software has changed ``SESSION``. The tag is reset only by a core
+reset and tells apart the requests of one session.
+
+Syndrome slots
+~~~~~~~~~~~~~~
+
+Position n's syndrome is kept in slot n mod 8. Its request is sent once the
+slot is free, that is once position n-8 has been output, so up to eight
+positions ahead of the oldest position not yet output. A slot is reserved
+before its request is sent, so ``syn_in`` is never stalled for lack of room.
+A reveal request is only sent with no syndrome request outstanding, and while
+it is outstanding no syndrome request is sent, so a reveal request is always
+alone.
+
+Timeout and retry
+~~~~~~~~~~~~~~~~~
+
+A counter runs while any request is outstanding and restarts when a request is
+sent to an empty queue, when a header is accepted and when requests are sent
+again. When it reaches ``TIMEOUT`` cycles:
+
+* if the outstanding request is a reveal request, the round ends and the
+  position is output as failed (cause 2);
+* otherwise every outstanding syndrome request is sent again, oldest first,
+  with new tags. After ``RETRY_LIMIT`` such repeats without any accepted
+  header, the block is marked failed (cause 3 for every position not yet
+  output).
+
+Edge pipeline
+-------------
+
+The pipeline runs from posterior and message address to posterior write-back
+in ten stages. A row group's reads start only after the previous group's last
+write, because both stores are single-port and the next group can read a
+column that this group writes.
+
+=====  ===============================================  =====================
+stage  read pass                                        write pass
+=====  ===============================================  =====================
+1      posterior and message address, bank decode
+2      SRAM read
+3      read data register, bank mux in front of it
+4, 5   forward shifter
+6      v2c, tracker update, buffer write
+7                                                       buffer read, new c2v
+                                                        and new posterior
+8                                                       message write
+                                                        register, inverse
+                                                        shifter
+9                                                       inverse shifter
+10                                                      posterior write
+                                                        register
+=====  ===============================================  =====================
+
+A row group of d = 16 edges takes at most 2d + 10 = 42 cycles. One iteration
+over 60 row groups takes 2,520 cycles, and a window step of ten iterations
+25,200. The check pass reads the 36 row groups of t, t+1 and t+2 back to back,
+16 reads a group with no write pass, which takes about 600 cycles with the
+pipeline latency and the registered OR tree. A step therefore takes about
+25,800 cycles against the limit of 28,000 a position, a margin of 8%.
+
+Loading a position (64 writes), output (64 reads) and pin writes share the
+posterior port with the passes. Loads and output take the port in any cycle
+that no pass uses, including while no row group is in flight. Pin writes are
+made only with the pipeline drained.
+
+Memories
+--------
+
+=================  ==========================  =================================
+store              macros                      organization
+=================  ==========================  =================================
+posterior          4 x 512x64                  512 x 256, lanes 8m..8m+7 in
+                                               macro m; slot x 64 + column
+check messages     4 x 512x64, two banks       1,024 x 128; bank = address bit
+                                               9; lanes 0..15 in the low half,
+                                               16..31 in the high half
+reveal schedule    1 x 512x32                  entry i at address i
+window state       1 x 512x32                  see below
+=================  ==========================  =================================
+
+All macros are RM_IHPSG13_1P_512x64_c2_bm_bist or
+RM_IHPSG13_1P_512x32_c2_bm_bist. The release withdrew the 1,024 x 64 macro
+that the message store was first planned on, so each bank is a pair of 512x64
+macros split by bit half. The rebanked store keeps the address map and the
+pipeline depth. The bank select is decoded from address bit 9 into the two
+pairs' chip enables in stage 1, and the read data of the two banks is muxed in
+front of the stage 3 register, so no stage is added. A build script derives
+the macro list from the kit without the withdrawn macro and fails the build if
+any instance names it.
+
+Window state map:
+
+=============  ==================================================
+address        contents
+=============  ==================================================
+16 s + r       syndrome slot s (0..7), row group r (0..11)
+128 + c        puncture map, column c
+192 + s        status word of the position in posterior slot s
+=============  ==================================================
+
+Posterior bytes are ``{pin, P[6:0]}``, lane i of a word in bits 8i+7..8i.
+Message words hold lane i's c2v in bits 4i+3..4i, ``{sign, magnitude}``.
+
+Clocks and resets
+-----------------
+
+=====  ========  ============  ==========  ====================================
+clock  port      functional    scan shift  logic
+=====  ========  ============  ==========  ====================================
+core   ``clk``   8.695 ns      40 ns       everything but the AHB front end
+AHB    ``hclk``  20 ns         40 ns       AHB-Lite slave, bridge front half,
+                                           ``irq``
+=====  ========  ============  ==========  ====================================
+
+The clocks are asynchronous. An AHB transfer is captured on hclk and carried
+to the core by a four-phase request and acknowledge handshake through
+``sync_2ff`` synchronizers, with address, data and read data held stable
+while they are sampled. All registers live in the core domain.
+
+``rst_n`` resets the core domain. It is asserted asynchronously and released
+through ``reset_sync`` on clk. The core's synchronized reset is passed to the
+hclk domain through ``sync_2ff`` on hclk, where it forms the core-reset flag.
+While that flag is set, the AHB slave ends a waiting transfer and every new
+one with an ERROR response and drops its request. A transfer whose
+acknowledge has already been seen completes normally, which is why the core's
+read data register has no reset. After a core reset the core side takes a new
+request only after it has seen the request line low. The core reset returns
+the registers to their reset values and sets every fresh flag. The memories
+are not cleared.
+
+``hresetn`` resets the AHB front end. The AHB system asserts it asynchronously
+and releases it on an hclk edge, so it is used without a synchronizer and its
+recovery and removal are timed against hclk. The slave therefore takes an
+address phase in the first cycle after release. A transfer cut by ``hresetn``
+may or may not have taken effect in the core. A new request waits until the
+acknowledge of the old one has been seen low.
+
+Minimum reset lengths, in functional mode:
+
+* ``rst_n``: 100 ns, five hclk periods. The core-reset flag needs up to three
+  hclk edges to be set, and must be set before the core leaves reset, so that
+  a request raised before the reset is dropped on the hclk side.
+* ``hresetn``: one hclk period. It clears only flops that it resets
+  asynchronously.
+
+Both resets may be asserted together, in either order, and released in either
+order.
+
+Test
+----
+
+Full scan with 16 chains, 15 on clk and one on hclk, never mixing clocks.
+``scan_en`` selects shift and enables every clock gate (``sg13g2_slgcp_1``
+behind ``clock_gate``, through its SCE pin). ``test_mode`` makes both reset
+synchronizers pass their raw reset. No chain ends on a synchronizer's first
+stage. The scan ports stand in the RTL, with ``scan_out`` tied low until the
+chains are stitched in the flow.
+
+Floorplan and clocking
+----------------------
+
+The die is an L, the bounding rectangle less its northeast quarter, where the
+privacy amplification engine sits. Utilization, counted as standard cells plus
+macros over the L's core area, starts at 52%. The posterior column sits at the
+east end of the south arm and the message column at the west of the north arm,
+each two pairs of macros whose pin edges face a shared channel. In the message
+column a pair holds the same bit half of bank 0 and bank 1, so their read data
+pins face each other and the bank mux sits between them. Read data registers,
+write registers and the bank mux are placed in the channels. The shifters sit
+between the posterior channels and the lanes, and the lanes at the inner
+corner between both stores. The two 512x32 macros sit on the south edge in
+the west half. Link pins, clk and rst_n are on the west edge, ``key_out`` on
+the notch's edges, and AHB, ``irq`` and test pins on the south edge.
+
+The SRAM read data arrives 6.4 to 6.7 ns after the clock at the slow corner,
+so the read data register sits at the macro pins with only the bank mux in
+front of it. SRAM inputs need about 1.0 ns of hold at the slow corner and 0.4
+ns at the fast one, while address and write data have about 5 ns of setup to
+spare. The SRAM clock pins are therefore fed from their own short branch,
+about 1.2 ns ahead of the registers at the slow corner.
+
+Signals use Metal2 to Metal5. The grid has Metal1 rails, Metal5 horizontal
+straps that also cross the SRAMs' Metal4 supply pins, and TopMetal1 vertical
+straps, which are the block's supply pins. The block draws nothing on
+TopMetal2.
