@@ -134,14 +134,25 @@ N+1. Columns of t-2 and t-1 are read but final.
    syndromes have arrived.
 #. It runs ``ITERATIONS`` layered iterations. One iteration processes the row
    groups in order of position (t first) and then row (0 to 11).
-#. The check pass recomputes the parity of every row of the row groups of
-   positions t, t+1 and t+2 (those up to N+1) from the hard decisions, XORed
-   with the syndrome. Position t passes if every one of these rows is zero.
-   Each bit of t is in one row of each of those three positions, so every
-   parity check that contains a bit of t is part of its verdict.
-#. If t fails, reveal rounds follow (see *Reveal loop*).
-#. Position t is output with its status, its columns become final for the two
-   following steps, and position t+5 is admitted.
+#. The check pass recomputes the parity of every row of position t's 12 row
+   groups from the hard decisions, XORed with the syndrome. These rows touch
+   only columns of t-2, t-1 and t, which are final from now on, so each row is
+   checked once, with its bits settled. At the last step (t = N-1) the check
+   also covers the row groups of N and N+1.
+#. If a row fails, reveal rounds for t follow (see *Reveal loop*).
+#. Position t's columns become final for the two following steps, position
+   t+5 is admitted, and every position whose verdict is now complete is
+   output with its status.
+
+Each bit of position t is in one row of t's, t+1's and t+2's row groups. Two
+wrong bits of t in one row of t's own groups cancel there, so t's verdict
+waits for the checks of t+1 and t+2. Position t is output after step t+2, as
+passed only if the rows of t, t+1 and t+2 all passed (at the last step, the
+rows of N and N+1 stand in for the later checks). Its 64 words stay in their
+posterior slot until then, because the slot is only reloaded for position t+8.
+When a check fails after the last round, the positions still waiting for their
+verdict hold a bit in a failed row and are output as failed too (see *Failed
+block*).
 
 A row group's 16 message words are reused by the row group that replaces it
 in the window: row group (p, r) uses message words ``16 x ((p mod 5) x 12 + r)``
@@ -156,8 +167,10 @@ Block start and end
 The block-start command copies the shadow registers into the working
 registers, clears the failed state, builds the puncture map and writes
 positions -2 and -1 as pinned zeros (+63 with the pin flag) into slots 6 and 7.
-Positions 0 to 4 (those below N) are then loaded from ``key_in``, and N and
-N+1 are written as pinned zeros when they are admitted. The block ends when
+Positions 0 to 4 count as admitted at block start, so all their row groups
+start fresh. Those below N are loaded from ``key_in``, and N and N+1 are
+written as pinned zeros when they are admitted. Position p goes into posterior
+slot p mod 8 once position p-8 has been output. The block ends when
 the status word of position N-1 has been accepted on ``key_out``.
 
 Puncturing and reveal
@@ -178,12 +191,11 @@ Reveal loop
 When position t fails its check, reveal round k (k = 1, 2, ...) covers entries
 (k-1) x R to min(k x R, P) - 1, R being ``REVEAL_SIZE`` (1 to 32).
 
-#. If k exceeds ``ROUND_LIMIT`` or no entry is left, t is output as failed
-   (cause 1).
+#. If k exceeds ``ROUND_LIMIT`` or no entry is left, t fails (cause 1).
 #. Otherwise the decoder sends a reveal request for round k of position t and
-   waits for the answer. A timeout ends the round and t is output as failed
-   (cause 2).
+   waits for the answer. A timeout ends the round and t fails (cause 2).
 #. The answer's revealed-values word carries bit j for entry (k-1) x R + j.
+   Bits beyond the last entry of the round are ignored.
    Each revealed bit is pinned into the posterior store with one masked write
    (+63 for 0, -63 for 1, pin flag set), with the edge pipeline drained.
    The other lanes of the word keep their values, because the bit masks select
@@ -195,15 +207,22 @@ When position t fails its check, reveal round k (k = 1, 2, ...) covers entries
 Failed block
 ~~~~~~~~~~~~
 
-Once a position has been output as failed, the decoder cannot rely on the rest
-of the block. Its columns are final with at least one wrong bit, and that bit
-sits in rows of t+1 and t+2, where it would either spend every reveal round of
-a correct position or be matched by a wrong flip. The block is therefore marked
-failed. Every later position of the block is output as failed (cause 3) with
-the hard decisions it holds at that moment, no further iterations, checks or
-requests are made for the block, and answers that still arrive are dropped.
-Positions not yet loaded are still taken from ``key_in``, so the upstream link
-never hangs, and go straight to the output.
+Once a check has failed after the last round, the decoder cannot rely on the
+rest of the block. Position t's columns are final with at least one wrong bit
+among t-2, t-1 and t, and those bits sit in rows of the following positions,
+where they would either spend every reveal round of a correct position or be
+matched by a wrong flip. The block is therefore marked failed. Position t
+keeps its own cause (1 or 2). Every other position not yet output, before or
+after t, is output as failed with cause 3 and the hard decisions it holds at
+that moment. No further iterations, checks or requests are made for the block,
+and answers that still arrive are dropped. Positions not yet loaded are still
+taken from ``key_in``, so the upstream link never hangs, and go straight to
+the output in order. A position that was already loaded when the block failed
+goes out with its current posterior's hard decisions, one loaded later with its
+channel values' (a punctured bit decides 0).
+
+The status word's round count gives the rounds whose answers were pinned, so
+a position that failed by timeout in round k reports k-1.
 
 Link protocol
 -------------
@@ -238,8 +257,9 @@ Syndrome slots
 ~~~~~~~~~~~~~~
 
 Position n's syndrome is kept in slot n mod 8. Its request is sent once the
-slot is free, that is once position n-8 has been output, so up to eight
-positions ahead of the oldest position not yet output. A slot is reserved
+slot is free, that is once the rows of position n-8 have been checked, so up
+to eight positions ahead of the oldest position whose rows are not yet
+checked. A slot is reserved
 before its request is sent, so ``syn_in`` is never stalled for lack of room.
 A reveal request is only sent with no syndrome request outstanding, and while
 it is outstanding no syndrome request is sent, so a reveal request is always
@@ -287,10 +307,11 @@ stage  read pass                                        write pass
 
 A row group of d = 16 edges takes at most 2d + 10 = 42 cycles. One iteration
 over 60 row groups takes 2,520 cycles, and a window step of ten iterations
-25,200. The check pass reads the 36 row groups of t, t+1 and t+2 back to back,
-16 reads a group with no write pass, which takes about 600 cycles with the
-pipeline latency and the registered OR tree. A step therefore takes about
-25,800 cycles against the limit of 28,000 a position, a margin of 8%.
+25,200. The check pass reads the 12 row groups of t back to back, 16 reads a
+group with no write pass, which takes about 210 cycles with the pipeline
+latency and the registered OR tree. A step therefore takes about 25,410 cycles
+against the limit of 28,000 a position, a margin of 9%. The last step of a
+block checks 36 row groups.
 
 Loading a position (64 writes), output (64 reads) and pin writes share the
 posterior port with the passes. Loads and output take the port in any cycle

@@ -1,0 +1,173 @@
+Jaufen-LDPC design review
+=========================
+
+The plan was reviewed by reading, before design work, against the
+requirements. Each row gives the failing case that was shown, its severity,
+the fix now in the specification, and the bench run or flow run that covers
+it. Bench runs are named as the testbench's ``+test=`` argument. The last
+column says "planned" where the covering run does not exist yet or has not
+passed, and the run record then lists it as open.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A revealed-values word queues on ``syn_in`` behind a syndrome word for a
+       slot that only frees once the failing position is output, so the
+       position is never output.
+     - high
+     - Every syndrome is requested on ``rvl_out`` once its slot is reserved,
+       and the peer answers in request order, so ``syn_in`` never waits for
+       room.
+     - ``reveal`` (positions 3 and 7 fail, answers at full rate)
+   * - DR-2
+     - Pins written between a group's passes are overwritten by the write
+       pass, a pin with bit masks tied high rewrites seven other lanes, and a
+       stopped sequencer never offers a gap.
+     - high
+     - Pins are written only with the pipeline drained, one masked write a
+       bit, the masks selecting the lane.
+     - ``reveal`` (two entries in one word; the following groups touch the
+       pinned columns)
+   * - DR-3
+     - Loads and output used only the gap inside a running group, so the first
+       loads and the last output reads never got a cycle.
+     - high
+     - The posterior port is granted in every cycle that no pass uses,
+       including while no group is in flight.
+     - ``short_blocks`` (key_in idle after the last word)
+   * - DR-4
+     - A reused row group inherits the old group's messages, and so does every
+       group after a core reset or at power-up.
+     - high
+     - A fresh flag per row group, set on admission and at reset, makes the
+       read pass use c2v = 0 until the group's first write pass.
+     - ``workload`` (message reuse), ``core_reset`` (block after a reset)
+   * - DR-5
+     - A pinned +63 against c2v = -7 wraps to a negative v2c, and a 7-bit buffer
+       entry loses the pin flag.
+     - high
+     - v2c saturates at +63 and -63, buffer entries are 8 bits with the flag,
+       and a pinned edge is written back pinned.
+     - lane bench (``tests/cases/lane``), ``reveal``
+   * - DR-6
+     - Settings changed during a block rebuild the puncture map under the
+       input stage.
+     - high
+     - Shadow registers copied by block start, which also builds the map;
+       schedule access during a block gets ERROR.
+     - ``registers`` with case ``config_change``
+   * - DR-7
+     - After a core reset the peer's old answer blocks ``syn_in`` or pins the
+       next request's bits; a lost answer hangs the decoder.
+     - high
+     - Tag and session in every request, echoed in the header; unmatched
+       words dropped, counted and reported by ``irq``; a timeout ends the
+       round.
+     - ``reveal_timeout``, ``link_faults``, ``core_reset``
+   * - DR-8
+     - With a synchronized ``hresetn`` the first address phase after release
+       is missed and completed with OKAY.
+     - high
+     - ``hresetn`` is used directly, with recovery and removal timed against
+       hclk.
+     - ``ahb_reset``; recovery and removal in the func SDC
+   * - DR-9
+     - A core reset during the AHB handshake leaves ``hreadyout`` low for good.
+     - high
+     - A core-reset flag on hclk ends the waiting transfer with ERROR and drops
+       the request; ``rst_n`` has a minimum length of 100 ns.
+     - ``reset_sweep``
+   * - DR-10
+     - A stacked message pair of one bank puts the bank mux inputs about 2 mm
+       apart.
+     - medium
+     - A channel pairs the same bit half of bank 0 and bank 1, one macro
+       mirrored.
+     - floorplan check in CI; placed timing of the read paths
+   * - DR-11
+     - SRAM input hold of 1.0 ns (slow) and 0.4 ns (fast) fails with a
+       balanced tree.
+     - medium
+     - The SRAM clock pins get their own branch, about 1.2 ns early at the
+       slow corner.
+     - planned: clock tree stage and hold at both corners
+   * - DR-12
+     - The cell estimate left out ties, scan enable, clock and reset trees and
+       the wider lane buffers.
+     - medium
+     - Count taken at first synthesis without buffers and ties (logic_cells);
+       64,000 stays a ceiling.
+     - first synthesis record in runs/
+   * - DR-13
+     - Fewer than 32 lanes change the position size and the code.
+     - medium
+     - None needed at 32 lanes. A smaller lane count needs the position scaled
+       with it, as the specification states.
+     - first synthesis record in runs/; ``workload``
+
+Second review
+-------------
+
+These cases came from a second reading of the plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - Position t's verdict used only t's own rows, where each bit of t is in
+       one parity. Two wrong bits in one row cancel and t leaves as good.
+     - high
+     - The check pass covers the rows of t, t+1 and t+2, so every parity that
+       holds a bit of t is part of its verdict, the terminating positions
+       included.
+     - ``check_three``
+   * - R2-2
+     - After a failed position the wrong bit sits in rows of the next two
+       positions, so correct key fails or a wrong flip passes.
+     - high
+     - The block is marked failed; later positions go out failed (cause 3)
+       with no further requests.
+     - ``reveal``, ``reveal_timeout``
+   * - R2-3
+     - Final columns that are not pinned still send P - c2v, which can carry
+       the opposite sign to the bit already output.
+     - high
+     - Final columns send +63 or -63 by the sign of P and write back nothing.
+     - ``final_columns``
+   * - R2-4
+     - The asynchronously set core-reset flag changes inside the AHB state
+       machine's setup window.
+     - high
+     - The flag comes through ``sync_2ff`` on hclk; the core's read data
+       register has no reset.
+     - ``reset_sweep``; crossings check
+   * - R2-5
+     - After a core reset the peer's answer to the old block matches the new
+       block's first request word.
+     - high
+     - A session number in every header, changed by software after a core
+       reset.
+     - ``core_reset``
+   * - R2-6
+     - A lost syndrome answer leaves its slot reserved for good and the key
+       block hangs.
+     - high
+     - The timeout applies to syndrome requests, which are sent again with new
+       tags; after ``RETRY_LIMIT`` repeats the block ends failed.
+     - ``link_faults``
