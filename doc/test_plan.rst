@@ -1,0 +1,188 @@
+Jaufen-LDPC test plan
+=====================
+
+The top-level testbench ``jaufen_ldpc_tb`` drives ``jaufen_ldpc`` at its
+ports only, as the *Jaufen-LDPC interface* describes them. It plays the three
+neighbours of the decoder: the sifting stage on ``key_in``, Alice's side of the
+link on ``rvl_out`` and ``syn_in``, and privacy amplification on ``key_out``.
+Software is an AHB-Lite master on hclk (20 ns), and clk runs at the period
+that sign-off passes in ``+period_ns``. The two clocks start with a random
+phase between them.
+
+Expected data comes from the reference model as case folders in
+``tests/cases/``. For every key block the bench writes the schedule and the
+shadow registers from ``params.hex``, starts the block, streams ``key_in.hex``
+and answers each request from ``syndrome.hex`` and ``alice.hex``. Every word on
+``key_out`` is compared with ``key_out.hex``, and every reveal request with
+``reveals.hex`` with its tag masked.
+
+Checks in every run
+-------------------
+
+These checks are made all the time, whatever the run drives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - what
+     - check
+   * - ``key_out``
+     - Bit-exact words, and ``key_out_last`` on every 65th word. Status fields
+       are well formed: positions in order, the failed bit set exactly when
+       the cause is not 0, unused bits 0. Every position after a failed one
+       has cause 3.
+   * - requests
+     - The session is the working ``SESSION``, and the tag is one more than
+       the last request's (0 after a core reset). Syndrome requests ask for
+       positions 0 to N+1 in ascending order, each only once position n-8 is
+       out. No request comes outside a block or after a failed position. A
+       reveal request is raised only after every syndrome header has been
+       accepted, and the other way round.
+   * - handshakes
+     - Valid and data of ``rvl_out`` and ``key_out`` hold until the word
+       moves. ``syn_in_ready`` is never low for 16 cycles with an answer
+       waiting. No ``key_in`` word is taken outside a block.
+   * - core reset
+     - All four links are idle from the second clk edge after ``rst_n`` falls
+       until two clk edges after it rises.
+   * - AHB
+     - Zero-wait OKAY outside transfers. ERROR always takes two cycles
+       (``hreadyout`` low with ``hresp`` high, then both high).
+       ``hreadyout`` is never low for 200 cycles.
+   * - block end
+     - N x 64 key words taken, the expected numbers of reveal and syndrome
+       requests, and ``STATUS``, ``IRQ_STATUS`` and ``DROPPED`` as the bench
+       expects from what it did.
+   * - watchdogs
+     - No ``key_out`` word for longer than a position can take with its
+       reveal rounds (and timeouts, in the runs that wait for them), and 5 ms
+       of simulated time a run.
+
+Runs
+----
+
+Each run is one ``+test=NAME`` entry of the bench in ``design.json``. The
+review columns refer to *Jaufen-LDPC design review* (DR-n from the first
+review, R2-n from the second).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 40 12 10
+
+   * - run
+     - drives
+     - checks
+     - DR
+     - R2
+   * - ``workload``
+     - Case ``workload`` (ten iterations, no reveal) at full rate on every link.
+     - Bit-exact output. Cycles between status words in the steady state, printed as ``FIGURE cycles_per_position`` and failed above 28,000.
+     - DR-4, DR-13
+     -
+   * - ``reveal``
+     - Case ``reveal``, where positions 3 and 7 fail their first check. Answers in order at full rate, random gaps and ready on all four links.
+     - Bit-exact output and reveal requests. Syndrome requests 0 to N+1 in order, nothing requested after a failure.
+     - DR-1, DR-2, DR-5, DR-7
+     - R2-2
+   * - ``reveal_timeout``
+     - Case ``reveal_timeout``. The first reveal answer is withheld, then sent late.
+     - Cause 2 no earlier than ``TIMEOUT`` after the request, cause 3 after it. The late words are dropped, counted in ``DROPPED`` and ``IRQ_STATUS``, and ``irq`` rises.
+     - DR-7
+     - R2-2
+   * - ``link_faults``
+     - Case ``reset_block`` twice, with ``TIMEOUT`` at 3,000 cycles. First a wrong-tag answer and one syndrome answer withheld once, then a stray word between blocks, then all answers withheld from one position on.
+     - Wrong-tag answer dropped (13 words). One repeat of the outstanding requests with new tags after ``TIMEOUT``, then bit-exact output. Stray word counted. ``RETRY_LIMIT`` repeats, then every remaining position failed with cause 3 (status words compared, key words not).
+     - DR-7
+     - R2-6
+   * - ``registers``
+     - Every register, then case ``config_change`` (two blocks) with the second block's settings written at random times during the first.
+     - Reset values, field widths, W1C, ``DROPPED`` clear and saturation, ``irq``. ERROR for unmapped, read-only, byte and halfword, misaligned, schedule access and block start in a block. IDLE and BUSY get a zero-wait OKAY. Both blocks bit-exact.
+     - DR-6
+     -
+   * - ``core_reset``
+     - Case ``reveal`` until position 0 is being output, then ``rst_n`` alone while all four links move and an AHB read is in flight. An access and a ``key_in`` word at once after release, then case ``reset_block`` with a new ``SESSION``. The peer's stale answer (position 5, tag 5) is sent just before the answer to the new request of position 5.
+     - Accesses in reset get ERROR, a read cut by the reset gives no OKAY with wrong data, reset values, no ``key_in`` word taken before block start. The stale answer, which differs from the new request only in its session, is dropped (13 words) and both blocks are bit-exact up to the reset and after it.
+     - DR-4, DR-7
+     - R2-5
+   * - ``ahb_reset``
+     - Case ``reset_block``, with ``hresetn`` alone six times during AHB accesses while the block decodes.
+     - ``irq`` low in reset and back after. The write in the first address phase after release takes effect. Decoding is unaffected (bit-exact).
+     - DR-8
+     -
+   * - ``reset_sweep``
+     - ``rst_n`` (100 ns, at four phases against clk), ``hresetn`` (one period) and both in four orders, starting in each hclk cycle of a read and of a write, with a block running on random data.
+     - No hang. A cut read that gets OKAY returns the right data. Reset values and a correct access after every reset. The first address phase after ``hresetn`` is taken.
+     - DR-8, DR-9
+     - R2-4
+   * - ``short_blocks``
+     - Case ``short_blocks`` (N = 1, then N = 2), ``key_in`` idle after the last word.
+     - The last position and status word come out, bit-exact.
+     - DR-3
+     -
+   * - ``final_columns``
+     - Cases ``final_columns`` and ``check_three``.
+     - Bit-exact output.
+     -
+     - R2-1, R2-3
+
+The workload figure is the largest interval between the status words of
+consecutive positions over the steps whose window holds five positions
+(positions 2 to N-3), so the figure includes the output of each position.
+The mean over the same steps is printed beside it.
+
+Checks seen to fail
+-------------------
+
+Each check below was seen to fail once on a bad input, with the RTL as it
+stood when the bench first passed. Case files were corrupted in a copy, and
+the bench faults were planted in a copy of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - bad input
+     - first error reported
+   * - one key bit and one status field flipped in ``short_blocks``
+     - key word and status mismatch
+   * - one reveal request round changed in ``reveal``
+     - reveal request mismatch
+   * - one expected lane result flipped in ``lane/vectors.hex``
+     - lane result mismatch
+   * - ``core_reset`` with the same session before and after the reset
+     - the stale answer is taken, so reveal requests and key words differ
+   * - ``link_faults`` with the right tag in the planted header
+     - the planted answer is taken, so key words differ
+   * - ``link_faults`` with ``RETRY_LIMIT`` one below the case's
+     - two repeats of the syndrome requests where three are expected
+   * - ``link_faults`` with a timeout that never ends
+     - no ``key_out`` word within the watchdog
+   * - ``registers`` with the second block's settings written before the
+       first block starts
+     - unexpected reveal requests and key words
+   * - ``reveal`` with position 1's syndrome sent for position 0
+     - reveal request mismatch
+   * - ``short_blocks`` with ``key_in`` stopping one word early
+     - no ``key_out`` word within the watchdog
+   * - ``reveal_timeout``, ``workload``, ``ahb_reset`` and ``reset_sweep``
+       with the expected timeout, cycle limit or read-back value changed
+     - the timing, figure and read-back checks fail
+   * - ``registers`` with ``hresp`` inverted inside the monitor
+     - ERROR response not followed by its second cycle
+
+Lane bench
+----------
+
+``cn_lane_tb`` drives ``cn_lane`` alone from ``tests/cases/lane/vectors.hex``
+and compares every registered result with the model's. It covers the lane
+cases of DR-5 (P at +63 and -64 against c2v of -7 and +7, pinned and not). It
+runs outside sign-off.
+
+Running
+-------
+
+Sign-off builds the bench with Verilator and runs every entry:
+``signoff run signoff/jaufen_ldpc.toml --only design,bench``. A single run can
+be repeated with the same plusargs, and ``+cases=DIR`` reads the cases from
+another folder.
