@@ -52,8 +52,10 @@ as
 where each pi_k is a fixed permutation of 0..63. Each component puts six edges
 in four of the rows and five in the other eight, and the offset of 4k rotates
 the heavy rows, so that every row group has exactly 16 edges. The permutations
-and the shifts are drawn by ``model/code.py`` from a fixed seed, with shifts
-chosen so that the base graph has no cycle of length four. The same script
+and the shifts are drawn by ``model/ldpc_code.py`` from a fixed seed. A
+permutation that puts a column's three edges in one row is drawn again, and
+shifts are chosen so that the graph, lifted over six positions, has no cycle
+of length four or six. The same script
 writes ``rtl/code_table.sv``. Within a row group, edges are listed in order of
 k (0 first) and then c.
 
