@@ -1,0 +1,44 @@
+# Placement stage: global and detailed placement, timing at the slow corner
+source flow/lib.tcl
+load_stage 2_floorplan
+read_constraints constraints/jaufen_ldpc.func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $synth(dont_use)
+
+# Every endpoint constrained
+check_constraints
+
+# Port buffers
+buffer_ports
+
+# Global placement
+set placement_args [list -density $place(density)]
+if {$place(timing_driven)} { lappend placement_args -timing_driven }
+if {$place(routability_driven)} { lappend placement_args -routability_driven }
+global_placement {*}$placement_args
+
+# Scan chains: flow/scan.tcl stitches them by location in the next stage, when scan(chains) is set
+if {$scan(chains) > 0} {
+    source flow/scan.tcl
+}
+
+# Electrical repair and legal placement
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 10 [get_lib_pins */[lindex $synth(tie_high) 0]/[lindex $synth(tie_high) 1]]
+repair_tie_fanout -separation 10 [get_lib_pins */[lindex $synth(tie_low) 0]/[lindex $synth(tie_low) 1]]
+detailed_placement
+check_placement -verbose
+
+# Supplies of the new cells
+global_connect
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# Timing at the slow corner, clocks still ideal
+estimate_parasitics -placement
+report_timing_summary place
+check_constraints
+
+save_stage 3_place

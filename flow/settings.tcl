@@ -1,0 +1,94 @@
+# Flow settings for jaufen_ldpc, by stage
+
+# Tools
+set threads 4
+set top jaufen_ldpc
+set build_dir build/flow
+set report_dir $build_dir/reports
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set cell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+
+# The new SRAM release withdraws this shape. macro_list.tcl refuses any design that names it.
+set withdrawn_macros {RM_IHPSG13_1P_1024x64_c2_bm_bist}
+
+# Synthesis
+set synth(parameters) {LANES 32}
+set synth(clock_period_ps) 8695
+set synth(abc_script) $::env(FLOW_HOME)/scripts/abc_area.script
+set synth(driver_cell) sg13g2_buf_4
+set synth(load_ff) 20
+set synth(tie_high) {sg13g2_tiehi L_HI}
+set synth(tie_low) {sg13g2_tielo L_LO}
+set synth(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set synth(buffer_cells) {sg13g2_buf_*}
+set synth(tie_cells) {sg13g2_tiehi sg13g2_tielo}
+
+# Floorplan
+# The core is an L, the bounding core less its northeast quarter.
+set floorplan(utilization) 0.52
+set floorplan(aspect) 0.925
+set floorplan(margin_x) 9.60
+set floorplan(margin_y) 11.34
+set floorplan(min_arm_height) 1050
+# Used until the netlist carries at least half of the planned logic
+set floorplan(planned_logic_cells) 32000
+set floorplan(estimated_cell_area) 730000
+
+# Macros
+set macros(posterior) {u_posterior_0 u_posterior_1 u_posterior_2 u_posterior_3}
+set macros(message) {u_message_lo_0 u_message_lo_1 u_message_hi_0 u_message_hi_1}
+set macros(south_edge) {u_schedule u_window_state}
+set macros(keepout) 10.0
+set macros(pair_gap) 20.16
+set macros(south_gap) 20.16
+set macros(south_offset) 150.24
+set macros(planned_live_signals) 140
+set macros(channel_layers) {Metal3 Metal5}
+set macros(channel_pitch) 0.42
+
+# Pins
+set pins(west_layer) Metal3
+set pins(south_layer) Metal2
+set pins(depth) 1.0
+set pins(pitch) 5.04
+
+# Tracks and routing layers
+set tracks(layers) {Metal1 Metal2 Metal3 Metal4 Metal5}
+set tracks(x_pitch) 0.48
+set tracks(y_pitch) 0.42
+set routing(min_layer) Metal2
+set routing(max_layer) Metal5
+set routing(adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Power grid
+set pdn(rail_width) 0.44
+set pdn(metal5_width) 2.2
+set pdn(metal5_pitch) 75.6
+set pdn(metal5_offset) 13.23
+set pdn(topmetal1_width) 2.2
+set pdn(topmetal1_pitch) 75.6
+set pdn(topmetal1_offset) 13.6
+
+# Scan: chains are stitched after global placement, 15 on clk and 1 on hclk.
+# Zero until that step is written.
+set scan(chains) 0
+
+# Clock tree
+set clock(sram_buffer) sg13g2_buf_8
+set clock(sram_advance) 1.2
+set clock(sram_advance_tolerance) 0.2
+set clock(hold_margin) 0.03
+
+# Placement
+set place(density) 0.60
+set place(timing_driven) 1
+set place(routability_driven) 0
+set place(worst_paths) 10
