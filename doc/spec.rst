@@ -172,7 +172,9 @@ positions -2 and -1 as pinned zeros (+63 with the pin flag) into slots 6 and 7.
 Positions 0 to 4 count as admitted at block start, so all their row groups
 start fresh. Those below N are loaded from ``key_in``, and N and N+1 are
 written as pinned zeros when they are admitted. Position p goes into posterior
-slot p mod 8 once position p-8 has been output. The block ends when
+slot p mod 8 once position p-8 has been output and step p-6 is done. The second
+condition matters only at the start, because positions -2 and -1 are never
+output but stay final for steps 0 and 1. The block ends when
 the status word of position N-1 has been accepted on ``key_out``.
 
 Puncturing and reveal
@@ -214,8 +216,8 @@ rest of the block. Position t's columns are final with at least one wrong bit
 among t-2, t-1 and t, and those bits sit in rows of the following positions,
 where they would either spend every reveal round of a correct position or be
 matched by a wrong flip. The block is therefore marked failed. Position t
-keeps its own cause (1 or 2). Every other position not yet output, before or
-after t, is output as failed with cause 3 and the hard decisions it holds at
+keeps its own cause (1 or 2). Positions t-2 and t-1, whose verdicts waited for
+t's rows, and every position after t are output as failed with cause 3 and the hard decisions it holds at
 that moment. No further iterations, checks or requests are made for the block,
 and answers that still arrive are dropped. Positions not yet loaded are still
 taken from ``key_in``, so the upstream link never hangs, and go straight to
@@ -278,8 +280,9 @@ again. When it reaches ``TIMEOUT`` cycles:
   position is output as failed (cause 2);
 * otherwise every outstanding syndrome request is sent again, oldest first,
   with new tags. After ``RETRY_LIMIT`` such repeats without any accepted
-  header, the block is marked failed (cause 3 for every position not yet
-  output).
+  header, the block is marked failed (cause 3 for every position whose
+  verdict is not yet complete). A step that is running stops at the end of a
+  row group.
 
 Edge pipeline
 -------------
@@ -307,13 +310,18 @@ stage  read pass                                        write pass
                                                         register
 =====  ===============================================  =====================
 
-A row group of d = 16 edges takes at most 2d + 10 = 42 cycles. One iteration
-over 60 row groups takes 2,520 cycles, and a window step of ten iterations
-25,200. The check pass reads the 12 row groups of t back to back, 16 reads a
-group with no write pass, which takes about 210 cycles with the pipeline
-latency and the registered OR tree. A step therefore takes about 25,410 cycles
-against the limit of 28,000 a position, a margin of 9%. The last step of a
-block checks 36 row groups.
+The message read of an edge is issued two cycles after its posterior read, so
+that c2v reaches the lane together with the rotated posterior and needs no
+delay registers. The table gives the budget of at most 2d + 10 = 42 cycles a
+row group of d = 16 edges. The sequencer starts a row group every 2d + 8 = 40
+cycles, because the write pass follows the tracker's last update directly and
+the next group's first read goes out in the cycle after this group's last
+posterior write. One iteration over 60 row groups then takes 2,400 cycles and
+a window step of ten iterations 24,000. The check pass reads the 12 row groups
+of t back to back, 16 reads a group with no write pass, 192 cycles plus about
+20 of pipeline latency and the registered OR tree. A step therefore takes
+about 24,210 cycles against the limit of 28,000 a position, a margin of 13%.
+The last step of a block checks 36 row groups.
 
 Loading a position (64 writes), output (64 reads) and pin writes share the
 posterior port with the passes. Loads and output take the port in any cycle

@@ -167,7 +167,7 @@ CONFIG_SECOND = Params(n=3, punctured=96, reveal_size=16, magnitude=9, offset=2,
 CONFIG_QBER = 0.006
 CONFIG_SEEDS = (2, 3)
 
-RESET = Params(n=4, punctured=32, reveal_size=8, magnitude=5, offset=1,
+RESET = Params(n=8, punctured=32, reveal_size=8, magnitude=5, offset=1,
                iterations=2, reveal_iterations=2, round_limit=2, session=0x16)
 RESET_QBER = 0.003
 RESET_SEED = 1
@@ -329,7 +329,7 @@ def shows_config(blocks):
 def shows_reset(blocks):
     block = blocks[0]
     require(all_passed(block), "reset_block fails")
-    require(block.params.n >= 4, "reset_block shorter than four positions")
+    require(block.params.n >= 8, "reset_block shorter than eight positions")
     return summary(block.trace)
 
 

@@ -1,9 +1,9 @@
-// Input stage. It writes the positions of a block into their posterior slots in
-// order, from -2 to N+1: a key_in word becomes a posterior word with +M for a
+// The input stage writes the positions of a block into their posterior slots in
+// order, from -2 to N+1. A key_in word becomes a posterior word with +M for a
 // received 0, -M for a 1 and 0 where the puncture map marks the bit, pin flags
-// clear. Positions -2, -1, N and N+1 are written as pinned zeros instead. A
+// clear, while positions -2, -1, N and N+1 are written as pinned zeros. A
 // position is written only once its slot is free, that is once the position
-// eight before it has been output and is no longer a final column of any step.
+// eight before it has been output and no step reads it as a final column.
 module input_stage #(
   parameter int LANES = 32
 ) (
@@ -20,7 +20,7 @@ module input_stage #(
   input  logic [4:0]         magnitude,
   input  logic               map_ready,
   input  logic [15:0]        released_count,
-  input  logic [15:0]        decided_count,
+  input  logic [15:0]        step_count,
   output logic [16:0]        loaded_count,
 
   output logic               load_request,
@@ -47,24 +47,27 @@ module input_stage #(
 
   logic [16:0] end_position;
   logic [16:0] released_limit;
-  logic [16:0] decided_limit;
+  logic [16:0] step_limit;
   logic        zero_position;
   logic        slot_free;
   logic [2:0]  slot;
 
-  // Limits registered, so that they run a cycle late. Both only grow during a
-  // block, so a late value can only hold a write back, never let one through.
+  // Positions -2 and -1 are never output, but they stay final columns until
+  // steps 0 and 1 are done, so a slot also waits for the step five before
+  // its position. The limits are registered and run a cycle late. Both only
+  // grow during a block, so a late value can hold a write back but never let
+  // one through.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       end_position <= 17'd0;
       released_limit <= 17'd0;
-      decided_limit <= 17'd0;
+      step_limit <= 17'd0;
     end else begin
       if (block_start) begin
         end_position <= {1'b0, block_length} + 17'd2;
       end
       released_limit <= {1'b0, released_count} + 17'd10;
-      decided_limit <= {1'b0, decided_count} + 17'd8;
+      step_limit <= {1'b0, step_count} + 17'd8;
     end
   end
 
@@ -117,7 +120,7 @@ module input_stage #(
 
   assign key_valid_next = key_accept || (key_valid && !(written && !zero_position));
   assign zero_next = (position_next < 17'd2) || (position_next >= end_position);
-  assign free_next = (position_next < released_limit) && (position_next < decided_limit);
+  assign free_next = (position_next < released_limit) && (position_next < step_limit);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

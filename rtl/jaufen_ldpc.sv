@@ -1,8 +1,8 @@
-// SC-LDPC key reconciliation decoder. The top holds the edge pipeline: the
+// The top of the SC-LDPC key reconciliation decoder holds the edge pipeline: the
 // posterior and message memories with their address, read data and write
 // registers, the forward and inverse barrel shifters and the check node lanes.
-// Control, host interface and key output sit in window_control, the key input
-// in input_stage and the link protocol in reveal_unit.
+// Control, host interface and key output sit in window_control, the key input in
+// input_stage and the link protocol in reveal_unit.
 module jaufen_ldpc #(
   parameter int LANES = 32
 ) (
@@ -98,7 +98,7 @@ module jaufen_ldpc #(
 
   logic                  map_ready;
   logic [15:0]           released_count;
-  logic [15:0]           decided_count;
+  logic [15:0]           step_count;
   logic [16:0]           loaded_count;
   logic                  load_request;
   logic                  load_zero;
@@ -198,7 +198,7 @@ module jaufen_ldpc #(
     .syndrome_abort          (syndrome_abort),
     .map_ready               (map_ready),
     .released_count          (released_count),
-    .decided_count           (decided_count),
+    .step_count              (step_count),
     .loaded_count            (loaded_count),
     .load_request            (load_request),
     .load_zero               (load_zero),
@@ -269,7 +269,7 @@ module jaufen_ldpc #(
     .magnitude         (magnitude),
     .map_ready         (map_ready),
     .released_count    (released_count),
-    .decided_count     (decided_count),
+    .step_count        (step_count),
     .loaded_count      (loaded_count),
     .load_request      (load_request),
     .load_zero         (load_zero),
@@ -438,7 +438,7 @@ module jaufen_ldpc #(
     assign forward_hard[lane] = forward_out[lane*8+6];
   end
 
-  // Message memories: bank 0 holds words 0..511, bank 1 the rest
+  // Message memories, bank 0 for words 0 to 511
   logic         message_enable_0_q;
   logic         message_enable_1_q;
   logic         message_write_q;

@@ -1,8 +1,8 @@
-// Key output. Once a position is decided, its 64 key words (the hard decision of
-// every lane) are read from its posterior slot and its status word from the
-// window state memory, and they leave on key_out through a short FIFO. Reads are
-// issued only while the FIFO has room for their data, and both ports return data
-// three cycles after the grant, so the words arrive in order.
+// Once a position's verdict is complete, its 64 key words (the hard decision of
+// every lane) are read from its posterior slot and its status word from the window state
+// memory, and they leave on key_out through a short FIFO. Reads are issued only
+// while the FIFO has room for their data, and both ports return data three
+// cycles after the grant, so the words arrive in order.
 module key_output #(
   parameter int LANES = 32
 ) (
@@ -11,7 +11,7 @@ module key_output #(
 
   input  logic             block_start,
   input  logic [15:0]      block_length,
-  input  logic [15:0]      decided_count,
+  input  logic [15:0]      complete_count,
 
   output logic             output_request,
   output logic [8:0]       output_address,
@@ -30,7 +30,6 @@ module key_output #(
   output logic [31:0]      key_out_data,
 
   output logic [15:0]      positions_output,
-  output logic             position_released,
   output logic             block_done
 );
 
@@ -87,8 +86,8 @@ module key_output #(
   end
 
   // Read issue
-  // pending is registered from the next position; decided_count only grows,
-  // so its one-cycle lag only delays a read.
+  // We register pending from the next position. Because complete_count only
+  // grows, its one-cycle lag can only delay a read.
   logic [15:0] out_position_next;
 
   assign out_position_next = block_start ? 16'd0 : (status_request && status_grant) ? out_position + 16'd1 : out_position;
@@ -102,7 +101,7 @@ module key_output #(
       returning <= 3'd0;
       pending <= 1'b0;
     end else begin
-      pending <= !block_start && (out_position_next < decided_count);
+      pending <= !block_start && (out_position_next < complete_count);
       returning <= {returning[1:0], output_request && output_grant};
       reserved <= reserved + {2'd0, (output_request && output_grant) || (status_request && status_grant)} - {2'd0, pop};
       if (block_start) begin
@@ -127,10 +126,8 @@ module key_output #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       positions_output <= 16'd0;
-      position_released <= 1'b0;
       block_done <= 1'b0;
     end else begin
-      position_released <= status_accepted;
       block_done <= status_accepted && (positions_output + 16'd1 == block_length);
       if (block_start) begin
         positions_output <= 16'd0;

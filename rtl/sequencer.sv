@@ -1,9 +1,10 @@
-// Window sequencer. It steps through the positions of a block: each step waits
-// for its window to be loaded and its syndromes to arrive, runs the layered
-// iterations and the check pass through the edge pipeline, runs the reveal
-// rounds with their pin writes if the check fails, and writes the status word.
-// Row groups are issued through two lookup stages (code table, then addresses),
-// and their control travels down a delay line that matches the datapath stages.
+// The sequencer steps through the positions of a block. Each step waits for its
+// window to be loaded and its syndromes to arrive, runs the layered iterations
+// and the check pass through the edge pipeline, runs the reveal rounds with their
+// pin writes if the check fails, and writes the position's status word, which
+// becomes final two steps later, when the position is released for output. Row
+// groups are issued through two lookup stages (code table, then addresses), and
+// their control travels down a delay line that matches the datapath stages.
 module sequencer #(
   parameter int LANES = 32,
   localparam int SHIFT_BITS = $clog2(LANES)
@@ -22,7 +23,9 @@ module sequencer #(
 
   input  logic [16:0]           loaded_count,
   input  logic [7:0]            syndrome_received,
-  output logic [15:0]           decided_count,
+  output logic [15:0]           step_count,
+  output logic [15:0]           complete_count,
+  output logic                  position_checked,
   output logic                  block_failed,
   output logic                  block_failed_event,
   input  logic                  syndrome_abort,
@@ -95,7 +98,9 @@ module sequencer #(
     PIN_LOOKUP,
     PIN_WRITE,
     DRAIN,
-    STATUS
+    STATUS,
+    REWRITE,
+    ADVANCE
   } state_t;
 
   state_t state;
@@ -117,11 +122,20 @@ module sequencer #(
   logic [5:0]  pin_count;
   logic [3:0]  run_limit;
   logic [59:0] fresh;
+  logic [2:0]  check_last_offset;
 
-  assign decided_count = step_position;
+  // Verdicts waiting for the checks of the next two positions
+  logic [3:0]  rounds_previous;
+  logic [3:0]  rounds_before;
+  logic [15:0] complete_target;
+  logic        failure_written;
+  logic [15:0] rewrite_position;
+  logic [3:0]  rewrite_rounds;
+
   assign entry_left = punctured - entry_base;
+  assign step_count = step_position;
 
-  // Row group generator: the next group to issue
+  // Next row group to issue
   logic [2:0] next_offset;
   logic [2:0] next_slot;
   logic [3:0] next_row;
@@ -141,7 +155,7 @@ module sequencer #(
   logic       group_end;
   logic [5:0] group_cycle;
 
-  // Syndrome words: fetched, issued, in the lanes
+  // Syndrome words fetched, issued and in the lanes
   logic             fetched_valid;
   logic             fetch_pending;
   logic [LANES-1:0] fetched_syndrome;
@@ -196,7 +210,7 @@ module sequencer #(
   logic [5:0] index_step;
   logic [5:0] block_index;
 
-  assign pass_last = next_check ? (next_offset == 3'd2) : (next_offset == last_offset);
+  assign pass_last = next_check ? (next_offset == check_last_offset) : (next_offset == last_offset);
   assign index_step = (next_index == 6'd59) ? 6'd0 : next_index + 6'd1;
   assign block_index = {step_block, 3'd0} + {1'b0, step_block, 2'd0};
 
@@ -230,11 +244,20 @@ module sequencer #(
       reveal_request <= 1'b0;
       schedule_read <= 1'b0;
       check_start <= 1'b0;
+      check_last_offset <= 3'd0;
+      complete_count <= 16'd0;
+      complete_target <= 16'd0;
+      position_checked <= 1'b0;
+      rounds_previous <= 4'd0;
+      rounds_before <= 4'd0;
+      failure_written <= 1'b0;
+      rewrite_position <= 16'd0;
     end else begin
       block_failed_event <= 1'b0;
       reveal_request <= 1'b0;
       schedule_read <= 1'b0;
       check_start <= 1'b0;
+      position_checked <= 1'b0;
 
       if (syndrome_abort && !block_failed && (state != IDLE)) begin
         block_failed <= 1'b1;
@@ -252,6 +275,11 @@ module sequencer #(
         step_block <= 3'd0;
         step_remaining <= block_length;
         last_offset <= (block_length >= 16'd3) ? 3'd4 : 3'(block_length + 16'd1);
+        check_last_offset <= (block_length == 16'd1) ? 3'd2 : 3'd0;
+        complete_count <= 16'd0;
+        rounds_previous <= 4'd0;
+        rounds_before <= 4'd0;
+        failure_written <= 1'b0;
         wait_settled <= 1'b0;
         rounds_pinned <= 4'd0;
         round <= 5'd1;
@@ -363,26 +391,64 @@ module sequencer #(
             end
           end
 
+          // Status word of the step's position. The first failure of the
+          // block also fails the two positions still waiting for their verdict.
           STATUS: begin
             if (status_grant) begin
-              if ((cause != 2'd0) && !block_failed) begin
-                block_failed <= 1'b1;
-                block_failed_event <= 1'b1;
-              end
-              step_position <= step_position + 16'd1;
-              step_slot <= step_slot + 3'd1;
-              step_block <= (step_block == 3'd4) ? 3'd0 : step_block + 3'd1;
-              step_remaining <= step_remaining - 16'd1;
-              last_offset <= (step_remaining >= 16'd4) ? 3'd4 : 3'(step_remaining);
-              wait_settled <= 1'b0;
-              rounds_pinned <= 4'd0;
-              round <= 5'd1;
-              entry_base <= 10'd0;
-              if (step_remaining == 16'd1) begin
-                state <= IDLE;
+              position_checked <= 1'b1;
+              if ((cause != 2'd0) && !failure_written) begin
+                failure_written <= 1'b1;
+                if (!block_failed) begin
+                  block_failed <= 1'b1;
+                  block_failed_event <= 1'b1;
+                end
+                rewrite_position <= complete_count;
+                complete_target <= step_position + 16'd1;
+                if (complete_count != step_position) begin
+                  state <= REWRITE;
+                end else begin
+                  state <= ADVANCE;
+                end
               end else begin
-                state <= WAIT;
+                if (cause != 2'd0) begin
+                  complete_target <= step_position + 16'd1;
+                end else if (step_remaining == 16'd1) begin
+                  complete_target <= block_length;
+                end else begin
+                  complete_target <= (step_position == 16'd0) ? 16'd0 : step_position - 16'd1;
+                end
+                state <= ADVANCE;
               end
+            end
+          end
+
+          REWRITE: begin
+            if (status_grant) begin
+              rewrite_position <= rewrite_position + 16'd1;
+              if (rewrite_position + 16'd1 == step_position) begin
+                state <= ADVANCE;
+              end
+            end
+          end
+
+          ADVANCE: begin
+            complete_count <= complete_target;
+            step_position <= step_position + 16'd1;
+            step_slot <= step_slot + 3'd1;
+            step_block <= (step_block == 3'd4) ? 3'd0 : step_block + 3'd1;
+            step_remaining <= step_remaining - 16'd1;
+            last_offset <= (step_remaining >= 16'd4) ? 3'd4 : 3'(step_remaining);
+            check_last_offset <= (step_remaining == 16'd2) ? 3'd2 : 3'd0;
+            rounds_before <= rounds_previous;
+            rounds_previous <= rounds_pinned;
+            wait_settled <= 1'b0;
+            rounds_pinned <= 4'd0;
+            round <= 5'd1;
+            entry_base <= 10'd0;
+            if (step_remaining == 16'd1) begin
+              state <= IDLE;
+            end else begin
+              state <= WAIT;
             end
           end
 
@@ -394,15 +460,17 @@ module sequencer #(
   end
 
   assign run_init = check_start;
-  assign decide = (state == STATUS) && status_grant;
+  assign decide = (state == ADVANCE);
 
   // Reveal request and status word
   assign reveal_position = step_position;
   assign reveal_round = round[3:0];
 
-  assign status_request = (state == STATUS);
-  assign status_slot = step_slot;
-  assign status_data = {(cause != 2'd0), 5'd0, cause, 4'd0, rounds_pinned, step_position};
+  assign rewrite_rounds = (rewrite_position + 16'd1 == step_position) ? rounds_previous : rounds_before;
+  assign status_request = (state == STATUS) || (state == REWRITE);
+  assign status_slot = (state == REWRITE) ? rewrite_position[2:0] : step_slot;
+  assign status_data = (state == REWRITE) ? {1'b1, 5'd0, 2'd3, 4'd0, rewrite_rounds, rewrite_position}
+                                          : {(cause != 2'd0), 5'd0, cause, 4'd0, rounds_pinned, step_position};
 
   // Pin writes
   logic [LANES-1:0] answer;
@@ -464,7 +532,7 @@ module sequencer #(
       if (next_row != 4'd11) begin
         next_row <= next_row + 4'd1;
         next_index <= next_index + 6'd1;
-        next_end <= next_check && (next_offset == 3'd2) && (next_row == 4'd10);
+        next_end <= next_check && (next_offset == check_last_offset) && (next_row == 4'd10);
       end else begin
         next_row <= 4'd0;
         next_end <= 1'b0;
@@ -574,7 +642,7 @@ module sequencer #(
     syndrome_word <= issued_syndrome;
   end
 
-  // Lookup stage 1: code table
+  // Lookup stage 1, code table
   logic [1:0]            table_component;
   logic [5:0]            table_column;
   logic [4:0]            table_shift;
@@ -630,7 +698,7 @@ module sequencer #(
     end
   end
 
-  // Lookup stage 2: addresses and the final-column flag
+  // Lookup stage 2, addresses and final-column flag
   typedef struct packed {
     logic                  read;
     logic                  write;
@@ -717,7 +785,7 @@ module sequencer #(
     end
   end
 
-  // Posterior port: reads at stage 0, write-backs three cycles after the lane
+  // Posterior port
   logic write_back;
 
   assign write_back = issue_q5.write && !issue_q5.fixed;
@@ -725,7 +793,10 @@ module sequencer #(
   assign pipeline_write = write_back;
   assign pipeline_address = write_back ? issue_q5.address : issue_q2.address;
 
-  // Message port: reads two cycles after the posterior read, writes with the new c2v
+  // Message port
+  // The message read goes out two cycles after the posterior read, so that c2v
+  // reaches the lanes together with the shifted posterior and needs no delay
+  // registers of its own.
   logic message_read;
   logic message_store;
 

@@ -1,14 +1,17 @@
-// Control of the decoder: the host interface, the window sequencer and the key
-// output, and the arbitration of the ports that they share. The posterior port
-// serves the edge pipeline first, then pin writes, then loads and output reads
-// in turns. The window state port serves answer payloads first, then syndrome
-// fetches, puncture map reads, status words and the map build at block start.
+// This unit holds the host interface, the window sequencer and the key output,
+// builds the puncture map at block start and arbitrates the shared ports. The
+// posterior port serves the edge pipeline first, then pin writes, then loads and
+// output reads in turns. The window state port serves answer payloads first, then
+// syndrome fetches, puncture map reads, status words and the map build.
 module window_control #(
   parameter int LANES = 32,
   localparam int SHIFT_BITS = $clog2(LANES)
 ) (
   input  logic                  clk,
+  // The AHB slave also samples the core reset through its own synchronizer on hclk
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                  rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic                  test_enable,
 
   // AHB
@@ -56,7 +59,7 @@ module window_control #(
   // Input stage
   output logic                  map_ready,
   output logic [15:0]           released_count,
-  output logic [15:0]           decided_count,
+  output logic [15:0]           step_count,
   input  logic [16:0]           loaded_count,
   input  logic                  load_request,
   input  logic                  load_zero,
@@ -248,6 +251,7 @@ module window_control #(
   logic [8:0]            pin_schedule_address;
   logic                  schedule_valid;
   logic [10:0]           schedule_data;
+  logic [15:0]           complete_count;
 
   sequencer #(
     .LANES (LANES)
@@ -264,7 +268,9 @@ module window_control #(
     .round_limit            (round_limit),
     .loaded_count           (loaded_count),
     .syndrome_received      (syndrome_received),
-    .decided_count          (decided_count),
+    .step_count             (step_count),
+    .complete_count         (complete_count),
+    .position_checked       (position_released),
     .block_failed           (block_failed),
     .block_failed_event     (block_failed_event),
     .syndrome_abort         (syndrome_abort),
@@ -335,7 +341,7 @@ module window_control #(
     .rst_n             (rst_n),
     .block_start       (block_start),
     .block_length      (block_length),
-    .decided_count     (decided_count),
+    .complete_count    (complete_count),
     .output_request    (output_request),
     .output_address    (output_address),
     .output_grant      (output_grant),
@@ -350,7 +356,6 @@ module window_control #(
     .key_out_last      (key_out_last),
     .key_out_data      (key_out_data),
     .positions_output  (positions_output),
-    .position_released (position_released),
     .block_done        (block_done)
   );
 
@@ -575,7 +580,7 @@ module window_control #(
   assign status_read_valid = read_valid_stage[2] && (read_user_stage[2] == 2'(USER_STATUS));
   assign build_valid = read_valid_stage[2] && (read_user_stage[2] == 2'(USER_BUILD));
 
-  // Schedule memory: the host owns the pins between blocks, the block owns them during one
+  // The host owns the schedule pins between blocks and the block during one
   logic       schedule_read_next;
   logic [8:0] schedule_address_next;
   logic       internal_enable;
