@@ -1,9 +1,12 @@
 include = "signoff/jaufen_ldpc.limits.toml"
 design = "design.json"
 
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/final.gds"
 
 [[macro]]
@@ -19,3 +22,43 @@ sdc = ["constraints/jaufen_ldpc.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/jaufen_ldpc.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asserted at any time and released through reset_sync on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset.second_stage"]
+reason = "the core's synchronized reset enters the hclk domain through sync_2ff as the core-reset flag"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["control.host_slave.bridge_request", "control.registers.bridge_acknowledge", "control.registers.interrupt"]
+reason = "four-phase request and acknowledge of the register bridge, and the interrupt level, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["control.host_slave.bridge_write", "control.host_slave.bridge_write_data", "control.host_slave.bridge_address"]
+to = ["control.registers.request_write", "control.registers.request_data", "control.registers.request_address"]
+reason = "held stable while the request is high; taken once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["control.registers.bridge_error", "control.registers.bridge_read_data"]
+to = ["control.host_slave.response_error", "control.host_slave.read_data"]
+reason = "held stable while the acknowledge is high; taken once the synchronized acknowledge is seen"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "IDLE and BUSY both get a zero-wait OKAY, and SEQ and NONSEQ are taken alike, so only htrans[1] is read"
