@@ -98,28 +98,38 @@ module cn_lane (
   // Message buffer
   // Each entry has its own clock gate, which acts as its write enable, so the
   // entries need no hold muxes and only one entry is clocked in a read cycle.
-  logic [15:0][7:0] buffer;
-  logic [7:0] entry_value;
+  logic [7:0]   entry_value;
+  logic [127:0] entries;
 
   assign entry_value = {read_pin, v2c};
 
-  genvar entry;
-  generate
-    for (entry = 0; entry < 16; entry++) begin : g_entry
-      logic entry_clk;
+  for (genvar entry = 0; entry < 16; entry++) begin : g_entry
+    logic       entry_clk;
+    logic [7:0] stored;
 
-      clock_gate entry_gate (
-        .clk         (clk),
-        .enable      (read_valid && (read_edge == 4'(entry))),
-        .test_enable (test_enable),
-        .gated_clk   (entry_clk)
-      );
+    clock_gate entry_gate (
+      .clk         (clk),
+      .enable      (read_valid && (read_edge == 4'(entry))),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
 
-      always_ff @(posedge entry_clk) begin
-        buffer[entry] <= entry_value;
-      end
+    always_ff @(posedge entry_clk) begin
+      stored <= entry_value;
     end
-  endgenerate
+
+    assign entries[entry*8 +: 8] = stored;
+  end
+
+  // Write-pass read
+  logic [7:0] entry_read;
+
+  always_comb begin
+    entry_read = 8'd0;
+    for (int index = 0; index < 16; index++) begin
+      entry_read = entry_read | (entries[index*8 +: 8] & {8{write_edge == 4'(index)}});
+    end
+  end
 
   // Write pass: new check-to-variable message
   logic              entry_pin;
@@ -129,8 +139,8 @@ module cn_lane (
   logic        [2:0] magnitude;
   logic              sign;
 
-  assign entry_pin = buffer[write_edge][7];
-  assign entry_v2c = buffer[write_edge][6:0];
+  assign entry_pin = entry_read[7];
+  assign entry_v2c = entry_read[6:0];
   assign other = (write_edge == min1_edge) ? min2 : min1;
   assign reduced = $signed({1'b0, other}) - $signed({4'd0, offset});
 

@@ -51,9 +51,10 @@ module jaufen_ldpc #(
 
   localparam int SHIFT_BITS = $clog2(LANES);
   localparam int WORD_BITS = LANES * 8;
+  localparam int GROUP_LANES = 4;
+  localparam int GROUPS = (LANES + GROUP_LANES - 1) / GROUP_LANES;
 
   // Posterior sources
-  localparam logic [1:0] SOURCE_PIPELINE = 2'd0;
   localparam logic [1:0] SOURCE_LOAD = 2'd1;
 
   assign scan_out = '0;
@@ -75,7 +76,7 @@ module jaufen_ldpc #(
   logic                  block_start;
   logic [15:0]           block_length;
   logic [4:0]            magnitude;
-  logic [2:0]            offset;
+  logic [GROUPS-1:0][2:0] offset;
   logic [23:0]           timeout;
   logic [3:0]            retry_limit;
   logic [6:0]            session;
@@ -116,6 +117,7 @@ module jaufen_ldpc #(
   logic [8:0]            posterior_address;
   logic [LANES-1:0]      posterior_lanes;
   logic [1:0]            posterior_source;
+  logic                  posterior_pipeline_next;
   logic                  posterior_pin_value;
   logic [LANES-1:0]      posterior_hard;
 
@@ -124,16 +126,16 @@ module jaufen_ldpc #(
   logic [9:0]            message_address;
 
   logic                  forward_valid;
-  logic [SHIFT_BITS-1:0] forward_shift;
+  logic [SHIFT_BITS-1:0] forward_shift_next;
   logic                  inverse_valid;
-  logic [SHIFT_BITS-1:0] inverse_shift;
-  logic                  lane_read_valid;
-  logic                  lane_read_first;
-  logic [3:0]            lane_read_edge;
-  logic                  lane_fresh;
-  logic                  lane_fixed;
-  logic                  lane_write_valid;
-  logic [3:0]            lane_write_edge;
+  logic [SHIFT_BITS-1:0] inverse_shift_next;
+  logic                  lane_read_valid_next;
+  logic                  lane_read_first_next;
+  logic [3:0]            lane_read_edge_next;
+  logic                  lane_fresh_next;
+  logic                  lane_fixed_next;
+  logic                  lane_write_valid_next;
+  logic [3:0]            lane_write_edge_next;
   logic [LANES-1:0]      syndrome_word;
   logic                  check_start;
   logic                  check_valid;
@@ -155,7 +157,8 @@ module jaufen_ldpc #(
   logic [31:0]           schedule_read_data;
 
   window_control #(
-    .LANES (LANES)
+    .LANES       (LANES),
+    .GROUP_LANES (GROUP_LANES)
   ) control (
     .clk                     (clk),
     .rst_n                   (core_rst_n),
@@ -218,22 +221,23 @@ module jaufen_ldpc #(
     .posterior_address       (posterior_address),
     .posterior_lanes         (posterior_lanes),
     .posterior_source        (posterior_source),
+    .posterior_pipeline_next (posterior_pipeline_next),
     .posterior_pin_value     (posterior_pin_value),
     .posterior_hard          (posterior_hard),
     .message_enable          (message_enable),
     .message_write           (message_write),
     .message_address         (message_address),
     .forward_valid           (forward_valid),
-    .forward_shift           (forward_shift),
+    .forward_shift_next      (forward_shift_next),
     .inverse_valid           (inverse_valid),
-    .inverse_shift           (inverse_shift),
-    .lane_read_valid         (lane_read_valid),
-    .lane_read_first         (lane_read_first),
-    .lane_read_edge          (lane_read_edge),
-    .lane_fresh              (lane_fresh),
-    .lane_fixed              (lane_fixed),
-    .lane_write_valid        (lane_write_valid),
-    .lane_write_edge         (lane_write_edge),
+    .inverse_shift_next      (inverse_shift_next),
+    .lane_read_valid_next    (lane_read_valid_next),
+    .lane_read_first_next    (lane_read_first_next),
+    .lane_read_edge_next     (lane_read_edge_next),
+    .lane_fresh_next         (lane_fresh_next),
+    .lane_fixed_next         (lane_fixed_next),
+    .lane_write_valid_next   (lane_write_valid_next),
+    .lane_write_edge_next    (lane_write_edge_next),
     .syndrome_word           (syndrome_word),
     .check_start             (check_start),
     .check_valid             (check_valid),
@@ -330,12 +334,11 @@ module jaufen_ldpc #(
 
   assign pattern_word = {LANES{posterior_pin_value ? 8'hc1 : 8'hbf}};
 
-  always_comb begin
-    case (posterior_source)
-      SOURCE_PIPELINE: posterior_data_next = inverse_out;
-      SOURCE_LOAD: posterior_data_next = load_word;
-      default: posterior_data_next = pattern_word;
-    endcase
+  // Write data, with the pipeline's share of posterior_source from the group copies
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_source
+    assign posterior_data_next[lane*8 +: 8] = g_group[lane/GROUP_LANES].pipeline_select ? inverse_out[lane*8 +: 8]
+                                            : (posterior_source == SOURCE_LOAD) ? load_word[lane*8 +: 8]
+                                            : pattern_word[lane*8 +: 8];
   end
 
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -419,19 +422,20 @@ module jaufen_ldpc #(
   logic [LANES-1:0]     forward_hard;
 
   barrel_shifter #(
-    .LANES   (LANES),
-    .WIDTH   (8),
-    .INVERSE (1'b0)
+    .LANES       (LANES),
+    .WIDTH       (8),
+    .INVERSE     (1'b0),
+    .GROUP_LANES (GROUP_LANES)
   ) forward_shifter (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .in_valid  (forward_valid),
-    .shift     (forward_shift),
-    .in_data   (posterior_read_q[WORD_BITS-1:0]),
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .in_valid   (forward_valid),
+    .shift_next (forward_shift_next),
+    .in_data    (posterior_read_q[WORD_BITS-1:0]),
     /* verilator lint_off PINCONNECTEMPTY */
-    .out_valid (),
+    .out_valid  (),
     /* verilator lint_on PINCONNECTEMPTY */
-    .out_data  (forward_out)
+    .out_data   (forward_out)
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_forward_hard
@@ -444,7 +448,6 @@ module jaufen_ldpc #(
   logic         message_write_q;
   logic [8:0]   message_address_q;
   logic         message_bank_q;
-  logic         message_bank_read;
   logic [127:0] message_data_q;
   logic [127:0] message_read_0;
   logic [127:0] message_read_1;
@@ -458,14 +461,12 @@ module jaufen_ldpc #(
       message_write_q <= 1'b0;
       message_address_q <= 9'd0;
       message_bank_q <= 1'b0;
-      message_bank_read <= 1'b0;
     end else begin
       message_enable_0_q <= message_enable && !message_address[9];
       message_enable_1_q <= message_enable && message_address[9];
       message_write_q <= message_write;
       message_address_q <= message_address[8:0];
       message_bank_q <= message_address[9];
-      message_bank_read <= message_bank_q;
     end
   end
 
@@ -513,9 +514,59 @@ module jaufen_ldpc #(
     .read_data  (message_read_1[127:64])
   );
 
+  // Group copies
+  // The lane controls, the bank select of the message read data and the
+  // pipeline's share of the posterior data select are registered once for
+  // every group of four lanes, so that the placer can set each copy beside its
+  // lanes and no flop drives the whole row. The copies are equal logic, and
+  // keep stops synthesis from merging them back into one flop.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    logic       read_valid;
+    logic       read_first;
+    logic [3:0] read_edge;
+    logic       fresh;
+    logic       fixed;
+    logic       write_valid;
+    logic [3:0] write_edge;
+    logic       bank_read;
+    logic       pipeline_select;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        read_valid <= 1'b0;
+        read_first <= 1'b0;
+        read_edge <= 4'd0;
+        fresh <= 1'b0;
+        fixed <= 1'b0;
+        write_valid <= 1'b0;
+        write_edge <= 4'd0;
+        bank_read <= 1'b0;
+        pipeline_select <= 1'b0;
+      end else begin
+        read_valid <= lane_read_valid_next;
+        read_first <= lane_read_first_next;
+        read_edge <= lane_read_edge_next;
+        fresh <= lane_fresh_next;
+        fixed <= lane_fixed_next;
+        write_valid <= lane_write_valid_next;
+        write_edge <= lane_write_edge_next;
+        bank_read <= message_bank_q;
+        pipeline_select <= posterior_pipeline_next;
+      end
+    end
+  end
+
   // Bank mux in front of the message read data register
+  logic [127:0] message_read_next;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_bank
+    assign message_read_next[lane*4 +: 4] = g_group[lane/GROUP_LANES].bank_read ? message_read_1[lane*4 +: 4]
+                                                                               : message_read_0[lane*4 +: 4];
+  end
+
   always_ff @(posedge clk) begin
-    message_read_q <= message_bank_read ? message_read_1 : message_read_0;
+    message_read_q <= message_read_next;
   end
 
   // Stages 6 and 7: check node lanes
@@ -526,17 +577,17 @@ module jaufen_ldpc #(
       .clk           (clk),
       .rst_n         (core_rst_n),
       .test_enable   (scan_en),
-      .read_valid    (lane_read_valid),
-      .read_first    (lane_read_first),
-      .read_edge     (lane_read_edge),
+      .read_valid    (g_group[lane/GROUP_LANES].read_valid),
+      .read_first    (g_group[lane/GROUP_LANES].read_first),
+      .read_edge     (g_group[lane/GROUP_LANES].read_edge),
       .posterior     (forward_out[lane*8 +: 8]),
       .c2v_old       (message_read_q[lane*4 +: 4]),
-      .fresh         (lane_fresh),
-      .fixed         (lane_fixed),
-      .write_valid   (lane_write_valid),
-      .write_edge    (lane_write_edge),
+      .fresh         (g_group[lane/GROUP_LANES].fresh),
+      .fixed         (g_group[lane/GROUP_LANES].fixed),
+      .write_valid   (g_group[lane/GROUP_LANES].write_valid),
+      .write_edge    (g_group[lane/GROUP_LANES].write_edge),
       .syndrome_bit  (syndrome_word[lane]),
-      .offset        (offset),
+      .offset        (offset[lane/GROUP_LANES]),
       .posterior_new (posterior_new[lane*8 +: 8]),
       .c2v_new       (c2v_new[lane*4 +: 4])
     );
@@ -544,19 +595,20 @@ module jaufen_ldpc #(
 
   // Stages 8 and 9: inverse shifter
   barrel_shifter #(
-    .LANES   (LANES),
-    .WIDTH   (8),
-    .INVERSE (1'b1)
+    .LANES       (LANES),
+    .WIDTH       (8),
+    .INVERSE     (1'b1),
+    .GROUP_LANES (GROUP_LANES)
   ) inverse_shifter (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .in_valid  (inverse_valid),
-    .shift     (inverse_shift),
-    .in_data   (posterior_new),
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .in_valid   (inverse_valid),
+    .shift_next (inverse_shift_next),
+    .in_data    (posterior_new),
     /* verilator lint_off PINCONNECTEMPTY */
-    .out_valid (),
+    .out_valid  (),
     /* verilator lint_on PINCONNECTEMPTY */
-    .out_data  (inverse_out)
+    .out_data   (inverse_out)
   );
 
   // Syndrome check

@@ -3,7 +3,9 @@
 // access is done on the core's registers or the schedule memory. The result
 // goes back on a four-phase acknowledge that is dropped once the request has
 // been seen low. Block start copies the shadow registers into the working set.
-module register_file (
+module register_file #(
+  parameter int OFFSET_COPIES = 1
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -19,7 +21,7 @@ module register_file (
   output logic [9:0]  punctured,
   output logic [5:0]  reveal_size,
   output logic [4:0]  magnitude,
-  output logic [2:0]  offset,
+  output logic [OFFSET_COPIES-1:0][2:0] offset,
   output logic [3:0]  iterations,
   output logic [3:0]  reveal_iterations,
   output logic [3:0]  round_limit,
@@ -84,7 +86,9 @@ module register_file (
     WAIT_LOW,
     IDLE,
     EXECUTE,
+    SCHEDULE_ACCESS,
     SCHEDULE_READ,
+    SCHEDULE_RETURN,
     DONE
   } bridge_state_t;
 
@@ -194,11 +198,17 @@ module register_file (
         end else if (schedule_error) begin
           finish = 1'b1;
           finish_error = 1'b1;
+        end
+      end
+      SCHEDULE_ACCESS: begin
+        if (schedule_error) begin
+          finish = 1'b1;
+          finish_error = 1'b1;
         end else if (schedule_grant && request_write) begin
           finish = 1'b1;
         end
       end
-      SCHEDULE_READ: begin
+      SCHEDULE_RETURN: begin
         finish = 1'b1;
       end
       default: begin
@@ -207,10 +217,21 @@ module register_file (
   end
 
   // Schedule port
-  assign schedule_request = (state == EXECUTE) && schedule_selected && !schedule_error;
+  // The request is a flop of its own, set for the SCHEDULE_ACCESS cycle, so
+  // that every SRAM pin comes from a register through the host mux alone. The
+  // SRAM needs about 1 ns of hold on its inputs, and the hold buffers fit only
+  // on a short path.
   assign schedule_write = request_write;
   assign schedule_address = request_address[10:2];
   assign schedule_write_data = request_data;
+
+  // SRAM read data, registered before the read data mux and returned a cycle
+  // later, in SCHEDULE_RETURN
+  logic [31:0] schedule_read_q;
+
+  always_ff @(posedge clk) begin
+    schedule_read_q <= schedule_read_data;
+  end
 
   // Withdrawn request
   // hresetn can drop the request while the access is still running, and the
@@ -237,6 +258,7 @@ module register_file (
     if (!rst_n) begin
       state <= WAIT_LOW;
       bridge_acknowledge <= 1'b0;
+      schedule_request <= 1'b0;
     end else begin
       case (state)
         WAIT_LOW: begin
@@ -255,11 +277,28 @@ module register_file (
             bridge_acknowledge <= 1'b1;
           end else if (finish) begin
             state <= IDLE;
-          end else if (schedule_request && schedule_grant) begin
+          end else begin
+            state <= SCHEDULE_ACCESS;
+            schedule_request <= 1'b1;
+          end
+        end
+        SCHEDULE_ACCESS: begin
+          if (finish || schedule_grant) begin
+            schedule_request <= 1'b0;
+          end
+          if (finish && still_requested) begin
+            state <= DONE;
+            bridge_acknowledge <= 1'b1;
+          end else if (finish) begin
+            state <= IDLE;
+          end else if (schedule_grant) begin
             state <= SCHEDULE_READ;
           end
         end
         SCHEDULE_READ: begin
+          state <= SCHEDULE_RETURN;
+        end
+        SCHEDULE_RETURN: begin
           if (still_requested) begin
             state <= DONE;
             bridge_acknowledge <= 1'b1;
@@ -276,6 +315,7 @@ module register_file (
         default: begin
           state <= WAIT_LOW;
           bridge_acknowledge <= 1'b0;
+          schedule_request <= 1'b0;
         end
       endcase
     end
@@ -338,7 +378,6 @@ module register_file (
       punctured <= PUNCTURED_RESET;
       reveal_size <= REVEAL_SIZE_RESET;
       magnitude <= MAGNITUDE_RESET;
-      offset <= OFFSET_RESET;
       iterations <= ITERATIONS_RESET;
       reveal_iterations <= REVEAL_ITERATIONS_RESET;
       round_limit <= ROUND_LIMIT_RESET;
@@ -352,7 +391,6 @@ module register_file (
         punctured <= shadow_punctured;
         reveal_size <= shadow_reveal_size;
         magnitude <= shadow_magnitude;
-        offset <= shadow_offset;
         iterations <= shadow_iterations;
         reveal_iterations <= shadow_reveal_iterations;
         round_limit <= shadow_round_limit;
@@ -361,6 +399,25 @@ module register_file (
         session <= shadow_session;
       end
     end
+  end
+
+  // Offset copies
+  // OFFSET reaches every check node lane, so its working register is kept once
+  // for every group of lanes and the placer can set each copy beside its
+  // lanes. keep stops synthesis from merging the copies, which are equal logic.
+  for (genvar copy = 0; copy < OFFSET_COPIES; copy++) begin : g_offset
+    logic [2:0] value;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= OFFSET_RESET;
+      end else if (start_block) begin
+        value <= shadow_offset;
+      end
+    end
+
+    assign offset[copy] = value;
   end
 
   // Interrupt status, enable and dropped-word count
@@ -429,8 +486,8 @@ module register_file (
   always_ff @(posedge clk) begin
     if (register_access && !request_write) begin
       bridge_read_data <= register_value;
-    end else if (state == SCHEDULE_READ) begin
-      bridge_read_data <= schedule_read_data;
+    end else if (state == SCHEDULE_RETURN) begin
+      bridge_read_data <= schedule_read_q;
     end
     if (finish) begin
       bridge_error <= finish_error;

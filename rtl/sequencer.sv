@@ -38,6 +38,7 @@ module sequencer #(
   input  logic                  reveal_timeout,
 
   output logic                  pipeline_request,
+  output logic                  pipeline_request_next,
   output logic                  pipeline_write,
   output logic [8:0]            pipeline_address,
   output logic                  pin_request,
@@ -51,16 +52,16 @@ module sequencer #(
   output logic [9:0]            message_address,
 
   output logic                  forward_valid,
-  output logic [SHIFT_BITS-1:0] forward_shift,
+  output logic [SHIFT_BITS-1:0] forward_shift_next,
   output logic                  inverse_valid,
-  output logic [SHIFT_BITS-1:0] inverse_shift,
-  output logic                  lane_read_valid,
-  output logic                  lane_read_first,
-  output logic [3:0]            lane_read_edge,
-  output logic                  lane_fresh,
-  output logic                  lane_fixed,
-  output logic                  lane_write_valid,
-  output logic [3:0]            lane_write_edge,
+  output logic [SHIFT_BITS-1:0] inverse_shift_next,
+  output logic                  lane_read_valid_next,
+  output logic                  lane_read_first_next,
+  output logic [3:0]            lane_read_edge_next,
+  output logic                  lane_fresh_next,
+  output logic                  lane_fixed_next,
+  output logic                  lane_write_valid_next,
+  output logic [3:0]            lane_write_edge_next,
   output logic [LANES-1:0]      syndrome_word,
 
   output logic                  check_start,
@@ -719,7 +720,7 @@ module sequencer #(
   issue_t issue_q4;
   issue_t issue_q5;
   issue_t issue_q6;
-  // Only the lane and check fields reach the last stage, the rest is trimmed in synthesis
+  // Only the check fields reach the last stage, the rest is trimmed in synthesis
   /* verilator lint_off UNUSEDSIGNAL */
   issue_t issue_q7;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -793,6 +794,9 @@ module sequencer #(
   assign pipeline_write = write_back;
   assign pipeline_address = write_back ? issue_q5.address : issue_q2.address;
 
+  // pipeline_request a cycle ahead, registered at the top as the data select
+  assign pipeline_request_next = read_q1 || check_q1 || (issue_q4.write && !issue_q4.fixed);
+
   // Message port
   // The message read goes out two cycles after the posterior read, so that c2v
   // reaches the lanes together with the shifted posterior and needs no delay
@@ -806,20 +810,22 @@ module sequencer #(
   assign message_write = message_store;
   assign message_address = message_store ? issue_q3.message : issue_q4.message;
 
-  // Shifters
+  // Shifters and lanes
+  // These controls leave one stage early. A copy is registered for every group
+  // of lanes, in the shifters and at the top, and lines up with issue_q5
+  // (forward), issue_q3 (inverse), issue_q7 (read pass) or issue_q2 (write pass).
   assign forward_valid = issue_q5.read || issue_q5.check;
-  assign forward_shift = issue_q5.shift;
+  assign forward_shift_next = issue_q4.shift;
   assign inverse_valid = issue_q3.write;
-  assign inverse_shift = issue_q3.shift;
+  assign inverse_shift_next = issue_q2.shift;
 
-  // Lanes
-  assign lane_read_valid = issue_q7.read;
-  assign lane_read_first = issue_q7.first;
-  assign lane_read_edge = issue_q7.edge_index;
-  assign lane_fresh = issue_q7.fresh;
-  assign lane_fixed = issue_q7.fixed;
-  assign lane_write_valid = issue_q2.write;
-  assign lane_write_edge = issue_q2.edge_index;
+  assign lane_read_valid_next = issue_q6.read;
+  assign lane_read_first_next = issue_q6.first;
+  assign lane_read_edge_next = issue_q6.edge_index;
+  assign lane_fresh_next = issue_q6.fresh;
+  assign lane_fixed_next = issue_q6.fixed;
+  assign lane_write_valid_next = write_q1;
+  assign lane_write_edge_next = edge_q1;
   assign lane_syndrome_load = (issue_q6.read || issue_q6.check) && issue_q6.first;
 
   // Check pass

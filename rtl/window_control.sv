@@ -5,7 +5,9 @@
 // syndrome fetches, puncture map reads, status words and the map build.
 module window_control #(
   parameter int LANES = 32,
-  localparam int SHIFT_BITS = $clog2(LANES)
+  parameter int GROUP_LANES = 4,
+  localparam int SHIFT_BITS = $clog2(LANES),
+  localparam int GROUPS = (LANES + GROUP_LANES - 1) / GROUP_LANES
 ) (
   input  logic                  clk,
   // The AHB slave also samples the core reset through its own synchronizer on hclk
@@ -34,7 +36,7 @@ module window_control #(
   output logic                  block_start,
   output logic [15:0]           block_length,
   output logic [4:0]            magnitude,
-  output logic [2:0]            offset,
+  output logic [GROUPS-1:0][2:0] offset,
   output logic [23:0]           timeout,
   output logic [3:0]            retry_limit,
   output logic [6:0]            session,
@@ -83,6 +85,7 @@ module window_control #(
   output logic [8:0]            posterior_address,
   output logic [LANES-1:0]      posterior_lanes,
   output logic [1:0]            posterior_source,
+  output logic                  posterior_pipeline_next,
   output logic                  posterior_pin_value,
   input  logic [LANES-1:0]      posterior_hard,
 
@@ -93,16 +96,16 @@ module window_control #(
 
   // Shifters, lanes and check
   output logic                  forward_valid,
-  output logic [SHIFT_BITS-1:0] forward_shift,
+  output logic [SHIFT_BITS-1:0] forward_shift_next,
   output logic                  inverse_valid,
-  output logic [SHIFT_BITS-1:0] inverse_shift,
-  output logic                  lane_read_valid,
-  output logic                  lane_read_first,
-  output logic [3:0]            lane_read_edge,
-  output logic                  lane_fresh,
-  output logic                  lane_fixed,
-  output logic                  lane_write_valid,
-  output logic [3:0]            lane_write_edge,
+  output logic [SHIFT_BITS-1:0] inverse_shift_next,
+  output logic                  lane_read_valid_next,
+  output logic                  lane_read_first_next,
+  output logic [3:0]            lane_read_edge_next,
+  output logic                  lane_fresh_next,
+  output logic                  lane_fixed_next,
+  output logic                  lane_write_valid_next,
+  output logic [3:0]            lane_write_edge_next,
   output logic [LANES-1:0]      syndrome_word,
   output logic                  check_start,
   output logic                  check_valid,
@@ -182,7 +185,9 @@ module window_control #(
     .irq                (irq)
   );
 
-  register_file registers (
+  register_file #(
+    .OFFSET_COPIES (GROUPS)
+  ) registers (
     .clk                 (clk),
     .rst_n               (rst_n),
     .bridge_request      (bridge_request),
@@ -281,6 +286,7 @@ module window_control #(
     .reveal_answer_data     (reveal_answer_data),
     .reveal_timeout         (reveal_timeout),
     .pipeline_request       (pipeline_request),
+    .pipeline_request_next  (posterior_pipeline_next),
     .pipeline_write         (pipeline_write),
     .pipeline_address       (pipeline_address),
     .pin_request            (pin_request),
@@ -292,16 +298,16 @@ module window_control #(
     .message_write          (message_write),
     .message_address        (message_address),
     .forward_valid          (forward_valid),
-    .forward_shift          (forward_shift),
+    .forward_shift_next     (forward_shift_next),
     .inverse_valid          (inverse_valid),
-    .inverse_shift          (inverse_shift),
-    .lane_read_valid        (lane_read_valid),
-    .lane_read_first        (lane_read_first),
-    .lane_read_edge         (lane_read_edge),
-    .lane_fresh             (lane_fresh),
-    .lane_fixed             (lane_fixed),
-    .lane_write_valid       (lane_write_valid),
-    .lane_write_edge        (lane_write_edge),
+    .inverse_shift_next     (inverse_shift_next),
+    .lane_read_valid_next   (lane_read_valid_next),
+    .lane_read_first_next   (lane_read_first_next),
+    .lane_read_edge_next    (lane_read_edge_next),
+    .lane_fresh_next        (lane_fresh_next),
+    .lane_fixed_next        (lane_fixed_next),
+    .lane_write_valid_next  (lane_write_valid_next),
+    .lane_write_edge_next   (lane_write_edge_next),
     .syndrome_word          (syndrome_word),
     .check_start            (check_start),
     .check_valid            (check_valid),
