@@ -748,10 +748,10 @@ module sequencer #(
   // Fresh flags
   logic [59:0] admit_mask;
 
-  always_comb begin
-    admit_mask = '0;
-    admit_mask[block_index +: 12] = 12'hfff;
-  end
+  // A shift rather than a part-select with a variable base. Yosys writes such a
+  // part-select back out as a select with a negative base, and the bench run on
+  // that Verilog lost the admission.
+  assign admit_mask = 60'hfff << block_index;
 
   logic fresh_clear;
 
