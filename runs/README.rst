@@ -45,3 +45,12 @@ violation count. Area is standard-cell area without the macros.
      -
      -
      -
+   * - :doc:`mutants-admission`
+     - ec93707
+     - mutation check
+     -
+     -
+     -
+     -
+     -
+     -
