@@ -91,7 +91,7 @@ review, R2-n from the second).
      - DR-7
      - R2-2
    * - ``link_faults``
-     - Case ``reset_block`` twice, with ``TIMEOUT`` at 3,000 cycles. First a wrong-tag answer and one syndrome answer withheld once, then a stray word between blocks, then all answers withheld from one position on.
+     - Case ``reset_block`` twice, with ``TIMEOUT`` at 3,000 cycles. First a wrong-tag answer and one syndrome answer withheld once, then a stray word between blocks, then all answers withheld from position 7 on. Position 7 is asked for at block start, so its last repeat runs out while a step decodes.
      - Wrong-tag answer dropped (13 words). One repeat of the outstanding requests with new tags after ``TIMEOUT``, then bit-exact output. Stray word counted. ``RETRY_LIMIT`` repeats, then every remaining position failed with cause 3 (status words compared, key words not).
      - DR-7
      - R2-6
@@ -116,10 +116,10 @@ review, R2-n from the second).
      - DR-8, DR-9
      - R2-4
    * - ``short_blocks``
-     - Case ``short_blocks`` (N = 1, then N = 2), ``key_in`` idle after the last word.
-     - The last position and status word come out, bit-exact.
+     - Case ``short_blocks`` (N = 1, then N = 2), ``key_in`` idle after the last word. Then 40 positions of random words with four punctured bits, ``ROUND_LIMIT`` 0 and junk syndromes, so position 0 fails at once. ``key_in`` pauses at the start of positions 32 and 36 until the position before has left.
+     - The last position and status word come out, bit-exact. In the random block position 0 has cause 1 and every other cause 3, and from position 12 on, which is loaded after the failure, each key word is the ``key_in`` word with its punctured bits at 0.
      - DR-3
-     -
+     - R2-2
    * - ``final_columns``
      - Cases ``final_columns`` and ``check_three``.
      - Bit-exact output.
@@ -170,6 +170,84 @@ the bench faults were planted in a copy of the bench.
      - the timing, figure and read-back checks fail
    * - ``registers`` with ``hresp`` inverted inside the monitor
      - ERROR response not followed by its second cycle
+   * - ``short_blocks`` on the mutant that inverts bit 5 of the next output
+       position in the key output
+     - position 32 key word 0 mismatch, read before position 32 was loaded
+
+Planted faults
+--------------
+
+The high findings DR-1 to DR-9 of the design review, and R2-1, R2-3, R2-5 and
+R2-6, each have a patch in ``tests/faults`` that puts the planned design's
+fault back into the RTL. Sign-off applies every
+patch to a copy of the project and requires the named run to fail (group
+``faults``). The table gives the first error each run reported when the
+patches were tried one by one on the bench as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 16 48
+
+   * - patch
+     - finding
+     - run
+     - first error
+   * - ``dr1_syn_in_stall``
+     - DR-1
+     - ``reveal``
+     - ``syn_in_ready`` low for 16 cycles with an answer waiting
+   * - ``dr2_pin_all_lanes``
+     - DR-2
+     - ``reveal``
+     - reveal request mismatch
+   * - ``dr3_port_in_group``
+     - DR-3
+     - ``short_blocks``
+     - no ``key_out`` word within the watchdog
+   * - ``dr4_no_fresh_flag``
+     - DR-4
+     - ``workload``
+     - reveal request not expected
+   * - ``dr5_v2c_wrap``
+     - DR-5
+     - ``reveal``, lane bench
+     - key word mismatch, lane result mismatch
+   * - ``dr5_pin_flag_dropped``
+     - DR-5
+     - lane bench
+     - lane result mismatch (pin flag lost)
+   * - ``dr6_no_shadow``
+     - DR-6
+     - ``registers``
+     - request with the second block's session
+   * - ``dr7_tag_ignored``
+     - DR-7
+     - ``link_faults``
+     - reveal request not expected
+   * - ``dr8_hresetn_synchronized``
+     - DR-8
+     - ``ahb_reset``
+     - read-back after ``hresetn`` differs: the first write was lost
+   * - ``dr9_no_core_reset_flag``
+     - DR-9
+     - ``reset_sweep``
+     - ``hreadyout`` low for 201 cycles
+   * - ``r2_1_own_rows_only``
+     - R2-1
+     - ``final_columns``
+     - position 0 passed where cause 3 is expected
+   * - ``r2_3_final_columns_subtract``
+     - R2-3
+     - ``final_columns``
+     - reveal request mismatch
+   * - ``r2_5_session_ignored``
+     - R2-5
+     - ``core_reset``
+     - reveal request not expected (the stale answer was taken)
+   * - ``r2_6_no_syndrome_timeout``
+     - R2-6
+     - ``link_faults``
+     - no ``key_out`` word within the watchdog
 
 Lane bench
 ----------
@@ -177,7 +255,10 @@ Lane bench
 ``cn_lane_tb`` drives ``cn_lane`` alone from ``tests/cases/lane/vectors.hex``
 and compares every registered result with the model's. It covers the lane
 cases of DR-5 (P at +63 and -64 against c2v of -7 and +7, pinned and not). It
-runs outside sign-off.
+runs outside sign-off, and the faults group runs it on both DR-5 patches.
+A lost pin flag cannot be seen at the top ports: the unpinned posterior keeps
+its sign, because its three check messages move it by 42 at most, so only the
+lane bench catches ``dr5_pin_flag_dropped``.
 
 Running
 -------
