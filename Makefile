@@ -10,16 +10,18 @@ SHELL := /bin/bash
 
 BUILD := build/flow
 LOGS := $(BUILD)/logs
-THREADS := 4
+THREADS := 8
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 YOSYS := YOSYS_MAX_THREADS=$(THREADS) yosys
 
-RTL := $(sort $(wildcard rtl/*.sv))
+# RTL_DIR may name a frozen copy of rtl/, such as one made by git archive
+RTL_DIR ?= rtl
+RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
 SETTINGS := flow/settings.tcl
 SDC := constraints/jaufen_ldpc.func.sdc constraints/jaufen_ldpc.shift.sdc
 
-.PHONY: all synth floorplan place cts route gds eco ci-flow check-floorplan early picture congestion clean FORCE \
-	bench mutants model lane-bench ci
+.PHONY: all synth floorplan place cts grt route eco final gds signoff stages pictures ci-flow check-floorplan early picture congestion clean FORCE \
+	bench mutants model lane-bench ci views
 
 all: place
 
@@ -44,7 +46,7 @@ $(BUILD)/synth.sha: $(RTL) flow/synth.tcl $(SETTINGS) $(BUILD)/macros.tcl FORCE 
 $(BUILD)/synth.v: $(BUILD)/synth.sha | $(LOGS)
 	@rm -f $@
 	@mkdir -p $(BUILD)/reports
-	$(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	RTL_DIR=$(RTL_DIR) $(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
 	tclsh flow/macro_list.tcl netlist $@
 	@cat $(BUILD)/reports/synth_cells.txt
 
@@ -64,7 +66,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.sha | $(LOGS)
 floorplan: $(BUILD)/2_floorplan.odb
 
 # Placement and the slow-corner timing report
-PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(BUILD)/macros.tcl $(SETTINGS) flow/lib.tcl flow/place.tcl $(SDC)
+PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(BUILD)/macros.tcl $(SETTINGS) flow/lib.tcl flow/place.tcl flow/scan.tcl $(SDC)
 
 $(BUILD)/place.sha: $(PLACE_INPUTS) FORCE
 	$(call stamp,$(PLACE_INPUTS))
@@ -76,15 +78,103 @@ $(BUILD)/3_place.odb: $(BUILD)/place.sha | $(LOGS)
 
 place: $(BUILD)/3_place.odb
 
-# Stages not written yet
-cts:
-	@echo "cts: the clock tree stage is not finished; flow/clock.tcl holds its plan" >&2; exit 1
-route:
-	@echo "route: the routing stage is not written yet" >&2; exit 1
-gds:
-	@echo "gds: the GDS stage is not written yet" >&2; exit 1
-eco:
-	@echo "eco: no ECO is defined; flow/eco.tcl is a placeholder" >&2; exit 1
+# Later stages: each keeps its log and its run time in seconds
+define run_stage
+	@rm -f $@
+	@start=$$(date +%s); \
+	$(OPENROAD) $(2) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(LOGS)/$(1).seconds
+endef
+
+# Clock tree, early SRAM branch and repair at both corners
+CTS_INPUTS := $(BUILD)/3_place.odb $(BUILD)/macros.tcl $(SETTINGS) flow/lib.tcl flow/report.tcl flow/clock.tcl \
+	flow/sram_clock.tcl $(SDC)
+
+$(BUILD)/cts.sha: $(CTS_INPUTS) FORCE
+	$(call stamp,$(CTS_INPUTS))
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.sha | $(LOGS)
+	$(call run_stage,4_cts,flow/clock.tcl)
+	@cat $(BUILD)/reports/cts_timing.txt
+
+cts: $(BUILD)/4_cts.odb
+
+# Global route, repair on the routes, antennas
+GRT_INPUTS := $(BUILD)/4_cts.odb $(BUILD)/macros.tcl $(SETTINGS) flow/lib.tcl flow/report.tcl flow/global_route.tcl $(SDC)
+
+$(BUILD)/grt.sha: $(GRT_INPUTS) FORCE
+	$(call stamp,$(GRT_INPUTS))
+
+$(BUILD)/5_grt.odb: $(BUILD)/grt.sha | $(LOGS)
+	$(call run_stage,5_grt,flow/global_route.tcl)
+	@cat $(BUILD)/reports/grt_timing.txt
+
+grt: $(BUILD)/5_grt.odb
+
+# Fill and detailed route
+ROUTE_INPUTS := $(BUILD)/5_grt.odb $(BUILD)/macros.tcl $(SETTINGS) flow/lib.tcl flow/report.tcl flow/route.tcl
+
+$(BUILD)/route.sha: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_INPUTS))
+
+$(BUILD)/6_route.odb: $(BUILD)/route.sha | $(LOGS)
+	$(call run_stage,6_route,flow/route.tcl)
+
+route: $(BUILD)/6_route.odb
+
+# Repair of what routing left, on the routed database
+ECO_INPUTS := $(BUILD)/6_route.odb $(BUILD)/macros.tcl $(SETTINGS) flow/lib.tcl flow/report.tcl flow/extract.tcl \
+	flow/eco.tcl $(SDC)
+
+$(BUILD)/eco.sha: $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_INPUTS))
+
+$(BUILD)/6_eco.odb: $(BUILD)/eco.sha | $(LOGS)
+	$(call run_stage,6_extract,flow/extract.tcl)
+	$(call run_stage,6_eco,flow/eco.tcl)
+	@cat $(BUILD)/reports/eco_routed_timing.txt
+
+eco: $(BUILD)/6_eco.odb
+
+# Final database, DEF and the routed timing at both corners
+FINAL_INPUTS := $(BUILD)/6_eco.odb $(BUILD)/macros.tcl $(SETTINGS) flow/lib.tcl flow/report.tcl flow/final.tcl $(SDC)
+
+$(BUILD)/final.sha: $(FINAL_INPUTS) FORCE
+	$(call stamp,$(FINAL_INPUTS))
+
+$(BUILD)/final.odb: $(BUILD)/final.sha | $(LOGS)
+	@rm -f $(BUILD)/final.def
+	$(call run_stage,final,flow/final.tcl)
+	@cat $(BUILD)/reports/route_timing.txt
+
+$(BUILD)/final.def: $(BUILD)/final.odb
+
+final: $(BUILD)/final.odb
+
+# GDS from the DEF, with the kit's cell and SRAM layouts
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
+	@rm -f $@
+	$${PYTHON_EXE:-python3} flow/gds.py $(BUILD)/final.def $@ > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@tail -1 $(LOGS)/gds.log
+
+gds: $(BUILD)/final.gds
+
+# Stage table and pictures of the routed layout
+stages:
+	$(PYTHON) flow/stages.py > $(BUILD)/reports/stages.txt
+	@cat $(BUILD)/reports/stages.txt
+
+pictures: $(BUILD)/final.def $(BUILD)/5_grt.odb
+	$${PYTHON_EXE:-python3} flow/picture.py $(BUILD)/final.def $(BUILD)/reports/final.png
+	QT_QPA_PLATFORM=offscreen openroad -gui -threads $(THREADS) flow/congestion_picture.tcl > $(LOGS)/congestion_picture.log 2>&1
+
+# Whole sign-off on the GDS
+# The whole sign-off run, then the project's own checks; any failure fails the target
+signoff: gds
+	status=0; \
+	signoff run signoff/jaufen_ldpc.toml --out build/signoff/full -j $(THREADS) || status=1; \
+	$(MAKE) scan-shift four-state-netlist check-layout || status=1; \
+	exit $$status
 
 # Checks of the placed design
 EARLY := signoff run signoff/jaufen_ldpc.toml --early $(BUILD)/3_place.odb --out build/early -j $(THREADS)
@@ -119,7 +209,7 @@ bench:
 	signoff run signoff/jaufen_ldpc.toml --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	signoff run signoff/jaufen_ldpc.toml --only lock,design,bench,mutants --out build/signoff/mutants
+	signoff run signoff/jaufen_ldpc.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/mutants
 
 # Expected data and the code table against a fresh run of the model
 model:
@@ -133,8 +223,21 @@ lane-bench: tb/cn_lane_tb.sv rtl/cn_lane.sv rtl/clock_gate.sv
 	$(LANE_BUILD)/obj/Vcn_lane_tb | tee $(LANE_BUILD)/lane.log
 	@grep -v '^- ' $(LANE_BUILD)/lane.log | tail -1 | grep -qx 'BENCH PASS'
 
+# Hand-off views: LEF, Liberty and SPEF a corner, netlist and SDC
+VIEWS := build/flow/views
+
+views: build/flow/final.odb flow/views.tcl
+	@mkdir -p $(VIEWS)
+	for corner in slow typ fast; do \
+		VIEW_CORNER=$$corner openroad -no_init -exit -threads $(THREADS) flow/views.tcl > $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
+	done
+	@ls $(VIEWS)
+
+# The project's own checks of what signoff does not measure
+include scripts/checks.mk
+
 # Landing check
-ci: model lane-bench mutants ci-flow
+ci: model lane-bench four-state mutants ci-flow
 
 clean:
 	rm -rf $(BUILD) build/early

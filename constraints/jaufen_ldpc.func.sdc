@@ -52,11 +52,24 @@ set_output_delay {*}$core -min 0.0 [get_ports {key_out_valid key_out_last key_ou
 set_input_delay {*}$core -max 3.1 [get_ports key_out_ready]
 set_input_delay {*}$core -min 0.0 [get_ports key_out_ready]
 
-# Core reset and test ports (clk), a quarter of the period
-set_input_delay {*}$core -max 2.174 [get_ports {rst_n scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core -min 0.0 [get_ports {rst_n scan_en test_mode scan_in[*]}]
-set_output_delay {*}$core -max 2.174 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+# Core reset, test controls and core chains (clk), a quarter of the period
+set core_test_inputs [get_ports {rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+    scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
+    scan_in[14]}]
+set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+    scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
+    scan_out[14]}]
+set_input_delay {*}$core -max 2.174 $core_test_inputs
+set_input_delay {*}$core -min 0.0 $core_test_inputs
+set_output_delay {*}$core -max 2.174 $core_test_outputs
+set_output_delay {*}$core -min 0.0 $core_test_outputs
+
+# Host chain (hclk), a quarter of the period
+# Its last flop drives scan_out[15] in this mode too.
+set_input_delay {*}$host -max 5.0 [get_ports {scan_in[15]}]
+set_input_delay {*}$host -min 0.0 [get_ports {scan_in[15]}]
+set_output_delay {*}$host -max 5.0 [get_ports {scan_out[15]}]
+set_output_delay {*}$host -min 0.0 [get_ports {scan_out[15]}]
 
 # AHB-Lite slave and interrupt (hclk)
 # hresetn has no synchronizer, so its recovery and removal are timed against hclk like any AHB input.

@@ -1,21 +1,31 @@
 # Procedures used by the stage scripts
 source flow/settings.tcl
 source $build_dir/macros.tcl
+# FLOW_THREADS lowers the count for a second job beside a running one
+if {[info exists ::env(FLOW_THREADS)]} { set threads $::env(FLOW_THREADS) }
 set_thread_count $threads
 file mkdir $report_dir
 
-proc read_kit {} {
+proc read_kit {{corners slow}} {
     global tech_lef cell_lef cell_lib macro_masters macro_lef macro_lib
     read_lef $tech_lef
     read_lef $cell_lef
     foreach name $macro_masters { read_lef $macro_lef($name) }
-    read_liberty $cell_lib(slow)
-    foreach name $macro_masters { read_liberty $macro_lib($name,slow) }
+    if {[llength $corners] == 1} {
+        read_liberty $cell_lib($corners)
+        foreach name $macro_masters { read_liberty $macro_lib($name,$corners) }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner $cell_lib($corner)
+        foreach name $macro_masters { read_liberty -corner $corner $macro_lib($name,$corner) }
+    }
 }
 
-proc load_stage {name} {
+proc load_stage {name {corners slow}} {
     global build_dir
-    read_kit
+    read_kit $corners
     read_db $build_dir/$name.odb
 }
 
@@ -57,18 +67,50 @@ proc sram_of {wrapper} {
     return [lindex $found 0]
 }
 
-# check_setup must be clean. Until the chains are stitched, the scan data and enable pins that
+# The flow times the functional SDC with scan_en and test_mode left free, so that shift and reset
+# bypass paths get their repairs too. Sign-off holds both by case analysis in each mode and never
+# times a change of either, so the flow does not time paths from them.
+proc read_flow_constraints {} {
+    read_constraints constraints/jaufen_ldpc.func.sdc
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set_false_path -from [get_ports {scan_en test_mode}]
+}
+
+# The port behind a pin, through buffers, or "" where logic drives it
+proc port_behind {iterm} {
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} { return "" }
+        set iterm [[$driver getInst] findITerm A]
+    }
+}
+
+# check_setup must be clean. Before the chains are stitched, the scan data and enable pins that
 # scan_replace left open are the only unconstrained endpoints allowed, and they are counted.
-proc check_constraints {} {
+# Pins fed only by scan_en or test_mode (the clock gates' SCE) lose their paths to the flow's false
+# paths, and are counted too.
+proc check_constraints {{stitched 1}} {
     global scan
     tee -quiet -variable problems {check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks}
     tee -quiet -variable endpoints {check_setup -verbose -unconstrained_endpoints}
     set open_scan_pins 0
+    set test_control_pins 0
     set unconstrained {}
     foreach line [split $endpoints "\n"] {
         if {![regexp {^\s+(\S+)$} $line -> name]} continue
-        if {$scan(chains) == 0 && [regexp {/(SCD|SCE)$} $name] && [[sta::find_pin $name] net] eq "NULL"} {
+        if {!$stitched && [regexp {/(SCD|SCE)$} $name] && [[sta::find_pin $name] net] eq "NULL"} {
             incr open_scan_pins
+            continue
+        }
+        set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+        if {$iterm ne "NULL" && [port_behind $iterm] in [list $scan(enable) $scan(test_mode)]} {
+            incr test_control_pins
             continue
         }
         lappend unconstrained $name
@@ -76,7 +118,7 @@ proc check_constraints {} {
     if {[string trim $problems] ne "" || [llength $unconstrained]} {
         error "constraints are incomplete:\n$problems\n[llength $unconstrained] unconstrained endpoints: [lrange $unconstrained 0 19]"
     }
-    puts "check_setup clean, $open_scan_pins open scan pins left for stitching"
+    puts "check_setup clean, $open_scan_pins open scan pins left for stitching, $test_control_pins pins fed only by test controls"
 }
 
 # Slack summary and worst paths of a stage, in nanoseconds
@@ -136,4 +178,67 @@ proc notch_corner {polygon} {
         error "the outline [join $points] is not an L"
     }
     return [lindex $inner 0]
+}
+
+# Clock arrivals from the SDC helper's latencies, midway between early and late: {clock {pin {corner ns}}}
+proc clock_arrivals {} {
+    set found {}
+    dict for {clock pins} [::clock_arrival::latencies] {
+        dict for {pin corners} $pins {
+            dict for {corner time} $corners {
+                dict set found $clock [sta::get_full_name $pin] $corner [sta::time_sta_ui $time]
+            }
+        }
+    }
+    return $found
+}
+
+proc is_sram_pin {name} {
+    if {![string match */A_CLK $name]} { return 0 }
+    return [[[[block] findInst [file dirname $name]] getMaster] isBlock]
+}
+
+# Registers' mean at a corner less each SRAM clock pin's arrival: {pin ns}
+proc sram_advances {corner} {
+    set arrivals [dict get [clock_arrivals] clk]
+    set registers {}
+    set srams {}
+    dict for {pin corners} $arrivals {
+        if {[is_sram_pin $pin]} { lappend srams $pin [dict get $corners $corner] } else { lappend registers [dict get $corners $corner] }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    return [dict map {pin time} $srams { expr {$mean - $time} }]
+}
+
+# Insertion delay and spread of each clock at each corner, SRAM pins apart
+proc report_clock_arrivals {stage} {
+    global report_dir
+    set summary [open $report_dir/${stage}_clocks.txt w]
+    puts $summary [format "%-6s %-6s %-9s %6s %8s %8s %8s %8s" clock corner sinks count min_ns mean_ns max_ns spread_ns]
+    set advances {}
+    dict for {clock pins} [clock_arrivals] {
+        set groups {}
+        dict for {pin corners} $pins {
+            set kind [expr {[is_sram_pin $pin] ? "srams" : "registers"}]
+            dict for {corner time} $corners { dict lappend groups "$corner $kind" $time }
+        }
+        foreach key [lsort [dict keys $groups]] {
+            set times [dict get $groups $key]
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            set low [tcl::mathfunc::min {*}$times]
+            set high [tcl::mathfunc::max {*}$times]
+            puts $summary [format "%-6s %-6s %-9s %6d %8.3f %8.3f %8.3f %8.3f" $clock {*}$key [llength $times] $low $mean $high [expr {$high - $low}]]
+            dict set means $clock {*}$key $mean
+        }
+    }
+    puts $summary ""
+    puts $summary [format "%-28s %-6s %10s %10s" sram_clock_pin corner arrival_ns advance_ns]
+    dict for {pin corners} [dict get [clock_arrivals] clk] {
+        if {![is_sram_pin $pin]} continue
+        dict for {corner time} $corners {
+            puts $summary [format "%-28s %-6s %10.3f %10.3f" $pin $corner $time [expr {[dict get $means clk $corner registers] - $time}]]
+        }
+    }
+    close $summary
+    puts [read [open $report_dir/${stage}_clocks.txt]]
 }

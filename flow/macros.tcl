@@ -10,32 +10,51 @@ proc place_sram {wrapper x y orientation} {
     $inst setPlacementStatus FIRM
 }
 
-# Signal pins of an SRAM that carry more than a constant
-proc live_pins {inst} {
-    set count 0
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isConnected] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
-        set tied 0
-        foreach other [[$iterm getNet] getITerms] {
-            if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] in $::synth(tie_cells)} {
-                set tied 1
+# Nets of a pair's SRAMs that carry more than a constant
+proc live_nets {wrappers} {
+    set nets {}
+    foreach wrapper $wrappers {
+        foreach iterm [[sram_of $wrapper] getITerms] {
+            if {![$iterm isConnected] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+            set net [$iterm getNet]
+            set tied 0
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] in $::synth(tie_cells)} {
+                    set tied 1
+                }
             }
+            if {!$tied && [$net getName] ni $nets} { lappend nets [$net getName] }
         }
-        if {!$tied} { incr count }
     }
-    return $count
+    return [llength $nets]
 }
 
-# Channel between the pin edges of a pair: one horizontal track for each live signal
+# Channel between the pin edges of a pair. Every live net leaves through the channel's mouth on the
+# horizontal layers, so the height is one track for each net at the capacity that the global
+# router keeps on those layers, plus the two keep-outs.
 proc channel_width {wrappers} {
-    global macros row_height
-    set signals 0
-    foreach wrapper $wrappers {
-        set live [live_pins [sram_of $wrapper]]
-        set signals [expr {$signals + max($live, $macros(planned_live_signals))}]
+    global macros routing row_height
+    set nets [expr {max([live_nets $wrappers], $macros(planned_channel_nets))}]
+    set free 0.0
+    foreach layer $macros(channel_layers) {
+        set free [expr {$free + 1.0 - [dict get $routing(adjustment) $layer]}]
     }
-    set width [expr {$signals * $macros(channel_pitch) / [llength $macros(channel_layers)]}]
+    set width [expr {$nets * $macros(channel_pitch) / $free + 2 * $macros(keepout)}]
     return [expr {ceil($width / $row_height - 1e-6) * $row_height}]
+}
+
+# Channels take no logic: anything placed there must also leave through the mouth. A soft blockage
+# covers the channel and the mouth, so that repair buffers may still land there.
+proc block_channel {lower upper mouth} {
+    global macros
+    set bottom [[sram_of $lower] getBBox]
+    set top [[sram_of $upper] getBBox]
+    set x0 [$bottom xMin]
+    set x1 [$bottom xMax]
+    set depth [expr {int($macros(mouth_depth) * [[block] getDefUnits])}]
+    if {$mouth eq "west"} { set x0 [expr {$x0 - $depth}] } else { set x1 [expr {$x1 + $depth}] }
+    set blockage [odb::dbBlockage_create [block] $x0 [$bottom yMax] $x1 [$top yMin]]
+    $blockage setSoft
 }
 
 set core [[block] getCoreArea]
@@ -59,6 +78,8 @@ set y [snap_up [expr {$y + $height_64 + $macros(pair_gap)}] $core_bottom $row_he
 place_sram u_posterior_2 $x $y MX
 set y [snap_up [expr {$y + $height_64 + $channel_high}] $core_bottom $row_height]
 place_sram u_posterior_3 $x $y R0
+block_channel u_posterior_0 u_posterior_1 west
+block_channel u_posterior_2 u_posterior_3 west
 puts "posterior channels $channel_low and $channel_high um"
 
 # Message column, west end of the north arm, flush with the north edge
@@ -77,6 +98,8 @@ place_sram u_message_lo_0 $x $y R0
 set y [expr {$y - $channel_low - $height_64}]
 set y [expr {$core_bottom + floor(($y - $core_bottom) / $row_height + 1e-6) * $row_height}]
 place_sram u_message_lo_1 $x $y MX
+block_channel u_message_hi_1 u_message_hi_0 east
+block_channel u_message_lo_1 u_message_lo_0 east
 puts "message channels $channel_high and $channel_low um"
 
 # Schedule and window state on the south edge, west half, pins facing north

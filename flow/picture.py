@@ -1,4 +1,4 @@
-"""Layout picture of the placed design, drawn by KLayout from the DEF."""
+"""Layout picture drawn by KLayout from a DEF: the placed design, or the one named on the command line."""
 import os
 import sys
 
@@ -24,11 +24,11 @@ view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-view.load_layout(os.path.join(build, "3_place.def"), options, True)
+source, target = sys.argv[1:3] if len(sys.argv) == 3 else (os.path.join(build, "3_place.def"), os.path.join(build, "reports", "3_place.png"))
+view.load_layout(source, options, True)
 view.load_layer_props(os.path.join(platform, "sg13g2.lyp"))
 view.max_hier()
 view.zoom_fit()
-target = os.path.join(build, "reports", "3_place.png")
 view.save_image(target, 1600, 1500)
 print(target)
 sys.exit(0)

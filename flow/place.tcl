@@ -1,12 +1,12 @@
 # Placement stage: global and detailed placement, timing at the slow corner
 source flow/lib.tcl
 load_stage 2_floorplan
-read_constraints constraints/jaufen_ldpc.func.sdc
+read_flow_constraints
 source $platform_dir/setRC.tcl
 set_dont_use $synth(dont_use)
 
-# Every endpoint constrained
-check_constraints
+# Every endpoint constrained but the open scan pins
+check_constraints 0
 
 # Port buffers
 buffer_ports
@@ -17,10 +17,7 @@ if {$place(timing_driven)} { lappend placement_args -timing_driven }
 if {$place(routability_driven)} { lappend placement_args -routability_driven }
 global_placement {*}$placement_args
 
-# Scan chains: flow/scan.tcl stitches them by location in the next stage, when scan(chains) is set
-if {$scan(chains) > 0} {
-    source flow/scan.tcl
-}
+source flow/scan.tcl
 
 # Electrical repair and legal placement
 estimate_parasitics -placement

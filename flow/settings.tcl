@@ -1,7 +1,7 @@
 # Flow settings for jaufen_ldpc, by stage
 
 # Tools
-set threads 4
+set threads 8
 set top jaufen_ldpc
 set build_dir build/flow
 set report_dir $build_dir/reports
@@ -12,6 +12,8 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set cell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set corners {slow fast}
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
@@ -50,7 +52,8 @@ set macros(keepout) 10.0
 set macros(pair_gap) 20.16
 set macros(south_gap) 20.16
 set macros(south_offset) 150.24
-set macros(planned_live_signals) 140
+set macros(planned_channel_nets) 280
+set macros(mouth_depth) 20.0
 set macros(channel_layers) {Metal3 Metal5}
 set macros(channel_pitch) 0.42
 
@@ -77,18 +80,20 @@ set pdn(topmetal1_width) 2.2
 set pdn(topmetal1_pitch) 75.6
 set pdn(topmetal1_offset) 13.6
 
-# Scan: chains are stitched after global placement, 15 on clk and 1 on hclk.
-# Zero until that step is written.
-set scan(chains) 0
-
-# Clock tree
-set clock(sram_buffer) sg13g2_buf_8
-set clock(sram_advance) 1.2
-set clock(sram_advance_tolerance) 0.2
-set clock(hold_margin) 0.03
+# Scan
+# Chains are stitched after global placement, 15 on clk and 1 on hclk.
+set scan(domains) {clk 15 hclk 1}
+set scan(chains) 16
+set scan(flop_pattern) sg13g2_sdf*
+set scan(clock_gate) sg13g2_slgcp_1
+set scan(port_buffer) sg13g2_buf_1
+set scan(enable) scan_en
+set scan(test_mode) test_mode
+set scan(strip_height) 30.0
 
 # Placement
 set place(density) 0.60
 set place(timing_driven) 1
 set place(routability_driven) 0
 set place(worst_paths) 10
+

@@ -3,7 +3,9 @@ yosys -import
 source flow/settings.tcl
 source $build_dir/macros.tcl
 
-set rtl_files [lsort [glob rtl/*.sv]]
+# RTL_DIR names a frozen copy of the RTL in place of rtl/
+set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
+set rtl_files [lsort [glob $rtl_dir/*.sv]]
 set liberty_args [list -liberty $cell_lib(slow)]
 set dont_use_args {}
 foreach cell $synth(dont_use) { lappend dont_use_args -dont_use $cell }

@@ -142,7 +142,7 @@ proc check_pair {lower upper} {
         lappend problems "orientations [$bottom getOrient] and [$top getOrient], expected MX below and R0 above"
     }
     if {![near $bx0 $tx0]} { lappend problems "not stacked ($bx0 and $tx0)" }
-    if {$channel < 40 || $channel > 80} { lappend problems "channel $channel um, expected 40 to 80" }
+    if {$channel < 60 || $channel > 160} { lappend problems "channel $channel um, expected 60 to 160" }
     if {[llength $problems]} {
         fail "pair $lower / $upper: [join $problems {, }]"
     } else {
@@ -296,12 +296,21 @@ if {[llength $plain_flops] || !$scan_flops} {
 } else {
     pass "all $scan_flops flops are scan flops"
 }
+# A chain drives its scan_out through buffers
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
 set chains 0
 foreach bterm [[block] getBTerms] {
     if {![string match scan_out* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
-    foreach iterm [[$bterm getNet] getITerms] {
-        if {[$iterm isOutputSignal] && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} { incr chains }
+    set driver [driver_of [$bterm getNet]]
+    while {$driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
     }
+    if {$driver ne "" && [string match $scan(flop_pattern) [[[$driver getInst] getMaster] getName]]} { incr chains }
 }
 if {$chains != $scan(chains)} {
     fail "$chains scan outputs driven by a chain, the flow plans $scan(chains)"

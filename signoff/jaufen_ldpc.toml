@@ -1,4 +1,4 @@
-include = "signoff/jaufen_ldpc.limits.toml"
+include = ["signoff/jaufen_ldpc.limits.toml", "signoff/faults.toml"]
 design = "design.json"
 
 [vars]

@@ -1,0 +1,32 @@
+# Final database and DEF, with the routed design's timing at both corners
+source flow/lib.tcl
+source flow/report.tcl
+load_stage 6_eco $corners
+set ::clock_tree_built 1
+read_flow_constraints
+source $platform_dir/setRC.tcl
+
+# Placement and the supplies
+check_placement
+global_connect
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# DEF and database first: extraction drops the router's patches
+write_def $build_dir/final.def
+save_stage final
+
+# Extracted timing, the one SPEF read for each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $build_dir/final.spef
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/final.spef
+}
+report_timing_summary route
+foreach corner $corners {
+    report_corner_paths route $corner 5
+}
+report_clock_arrivals route
+report_design final

@@ -1,0 +1,40 @@
+# Global route stage: zero overflow, repair on the routes at both corners, antennas
+source flow/lib.tcl
+source flow/report.tcl
+load_stage 4_cts $corners
+set ::clock_tree_built 1
+read_flow_constraints
+source $platform_dir/setRC.tcl
+set_dont_use $synth(dont_use)
+
+# Layers
+set_routing_layers -signal $routing(min_layer)-$routing(max_layer) -clock $routing(min_layer)-$routing(max_layer)
+foreach {layer adjustment} $routing(adjustment) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Without -allow_congestion the router stops on any overflow
+global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_timing_summary grt_routed
+
+# Repair on the routes, rerouted in place
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $report_dir/grt_incremental_congestion.rpt
+
+# Antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement
+global_connect
+check_antennas -report_file $report_dir/grt_antennas.txt
+
+estimate_parasitics -global_routing
+report_timing_summary grt
+report_clock_arrivals grt
+report_design grt
+save_stage 5_grt

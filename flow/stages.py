@@ -1,0 +1,76 @@
+"""Stage table of the flow, from the reports and logs in build/flow."""
+import os
+import re
+
+build = "build/flow"
+reports = os.path.join(build, "reports")
+logs = os.path.join(build, "logs")
+
+# stage: timing report, design report, logs that hold its run time
+stages = [
+    ("place", "place", None, ["3_place"]),
+    ("cts", "cts", "cts", ["4_cts"]),
+    ("grt", "grt", "grt", ["5_grt"]),
+    ("route", "eco_routed", "route", ["6_route"]),
+    ("eco", "eco", "eco", ["6_extract", "6_eco"]),
+    ("final", "route", "final", ["final"]),
+]
+
+
+def read_pairs(path):
+    if not os.path.exists(path):
+        return {}
+    pairs = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 2:
+                pairs[fields[0]] = fields[1]
+    return pairs
+
+
+def read_text(path):
+    if not os.path.exists(path):
+        return ""
+    with open(path, errors="replace") as handle:
+        return handle.read()
+
+
+def overflow(log):
+    totals = re.findall(r"^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)", log, re.M)
+    return totals[-1] if totals else "-"
+
+
+def router_markers(log):
+    counts = re.findall(r"Number of violations = (\d+)", log)
+    return counts[-1] if counts else "-"
+
+
+def run_time(names):
+    seconds = 0
+    for name in names:
+        text = read_text(os.path.join(logs, name + ".seconds")).strip()
+        if not text:
+            return "-"
+        seconds += int(text)
+    return f"{seconds // 60}:{seconds % 60:02d}"
+
+
+columns = ["stage", "setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "overflow", "router_drc", "cells", "cell_area_um2", "run_time"]
+print(" ".join(f"{name:>13}" for name in columns))
+for stage, timing, design, log_names in stages:
+    figures = read_pairs(os.path.join(reports, f"{timing}_timing.txt"))
+    sizes = read_pairs(os.path.join(reports, f"{design}_design.txt")) if design else {}
+    log = "".join(read_text(os.path.join(logs, name + ".log")) for name in log_names)
+    row = [
+        stage,
+        figures.get("setup_wns_ns", "-"),
+        figures.get("setup_tns_ns", "-"),
+        figures.get("hold_wns_ns", "-"),
+        overflow(log) if stage in ("grt", "eco") else "-",
+        router_markers(log) if stage in ("route", "eco") else "-",
+        sizes.get("cells", "-"),
+        sizes.get("cell_area_um2", "-"),
+        run_time(log_names),
+    ]
+    print(" ".join(f"{value:>13}" for value in row))
