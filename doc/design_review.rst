@@ -4,9 +4,10 @@ Jaufen-LDPC design review
 The plan was reviewed by reading, before design work, against the
 requirements. Each row gives the failing case that was shown, its severity,
 the fix now in the specification, and the bench run or flow run that covers
-it. Bench runs are named as the testbench's ``+test=`` argument. The last
-column says "planned" where the covering run does not exist yet or has not
-passed, and the run record then lists it as open.
+it. Bench runs are named as the testbench's ``+test=`` argument. Each high
+finding of both reviews also has a patch in tests/faults that puts the original
+fault back, and sign-off's faults check shows that the bench catches it (the
+test plan lists the run that does).
 
 First review
 ------------
@@ -100,7 +101,9 @@ First review
      - medium
      - The SRAM clock pins get their own branch, about 1.2 ns early at the
        slow corner.
-     - planned: clock tree stage and hold at both corners
+     - clock stage: SRAM clock 1.21 to 1.28 ns ahead at the slow corner,
+       hold met at both corners after the tree (runs, clock tree record);
+       sign-off hold at both corners
    * - DR-12
      - The cell estimate left out ties, scan enable, clock and reset trees and
        the wider lane buffers.
@@ -171,3 +174,39 @@ These cases came from a second reading of the plan and the requirements.
      - The timeout applies to syndrome requests, which are sent again with new
        tags; after ``RETRY_LIMIT`` repeats the block ends failed.
      - ``link_faults``
+
+Found while building
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B-1
+     - Checking the rows of t+1 and t+2 at step t, the first fix for R2-1,
+       fails positions whose bits are right while t+1 and t+2 still converge:
+       at 1% QBER 3 of 48 positions passed in real blocks.
+     - high
+     - Each row group is checked once, when its columns become final, and t
+       is output after step t+2 (40 of 48 at 1%).
+     - model study in runs; ``check_three``, ``reveal``
+   * - B-2
+     - With the five-position window, decoding collapses between 1% and 1.5%
+       QBER. An eight-position window passed 28 of 28 at 1% in the model.
+     - medium
+     - None within the requirements, which fix the window at five positions
+       and state no QBER target. Listed as open.
+     - model study in runs
+   * - B-3
+     - A bank mux placed in a message channel drove its flop 820 um away; the
+       slew limit was missed after detailed routing although global route
+       showed none.
+     - medium
+     - ECO stage on the routed database; next, a repair margin at global
+       route.
+     - clock tree and routing record in runs

@@ -45,6 +45,42 @@ violation count. Area is standard-cell area without the macros.
      -
      -
      -
+   * - :doc:`clock-and-route`
+     - f86e52b netlist, e02746f flow
+     - clock tree
+     - -0.094
+     - -2.6
+     - +0.031
+     -
+     -
+     - 1,089,921
+   * - :doc:`clock-and-route`
+     - f86e52b netlist, e02746f flow
+     - global route
+     - +0.036
+     - 0.000
+     - +0.032
+     - 0
+     -
+     - 1,097,792
+   * - :doc:`clock-and-route`
+     - f86e52b netlist, e02746f flow
+     - detailed route, extracted
+     - -0.939
+     -
+     - -0.150
+     - 0
+     - 0
+     -
+   * - :doc:`final-route`
+     - f86e52b netlist, e02746f flow
+     - ECO, final database, GDS
+     - +0.137
+     - 0.000
+     - +0.029
+     - 0
+     - 0
+     - 1,098,763
    * - :doc:`mutants-admission`
      - ec93707
      - mutation check
