@@ -226,7 +226,9 @@ lane-bench: tb/cn_lane_tb.sv rtl/cn_lane.sv rtl/clock_gate.sv
 # Hand-off views: LEF, Liberty and SPEF a corner, netlist and SDC
 VIEWS := build/flow/views
 
-views: build/flow/final.odb flow/views.tcl
+# Views are written from the database as it stands; make signoff builds it first.
+views:
+	@test -f build/flow/final.odb || { echo "views: no build/flow/final.odb; run make final first" >&2; exit 1; }
 	@mkdir -p $(VIEWS)
 	for corner in slow typ fast; do \
 		VIEW_CORNER=$$corner openroad -no_init -exit -threads $(THREADS) flow/views.tcl > $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \

@@ -81,6 +81,15 @@ violation count. Area is standard-cell area without the macros.
      - 0
      - 0
      - 1,098,763
+   * - :doc:`first-signoff`
+     - f86e52b netlist, e02746f flow
+     - sign-off, extracted
+     - -0.072
+     - -0.21
+     - +0.029
+     - 0
+     - 0
+     - 1,098,763
    * - :doc:`mutants-admission`
      - ec93707
      - mutation check

@@ -8,60 +8,111 @@ hands the corrected key to privacy amplification. It is one flat block,
 `jaufen_ldpc`, in IHP SG13G2 at 115 MHz, with 32 check-node lanes and ten
 SRAM macros on an L-shaped outline.
 
-![Placed jaufen_ldpc](doc/images/placed.png)
+![Routed jaufen_ldpc](doc/images/layout.png)
 
-*Placed design, first full netlist (see runs/first-placement.rst).*
+*Routed database of the first sign-off pass: netlist of commit f86e52b, flow of commit e02746f (runs/first-signoff.rst). Message column in the north arm, posterior column in the south arm, schedule and window state on the south edge.*
 
 ## Status
 
-The block is **not signed off**. The RTL, testbench and reference model are
-complete and agree bit for bit; the flow reaches detailed placement. Clock
-tree, routing, GDS and the whole sign-off run are still open.
+The block is **not signed off**. RTL, testbench and reference model agree bit
+for bit, the bench catches every planted fault of the design review, and the
+flow reaches a routed database. The first sign-off pass (runs/first-signoff.rst) passes
+LVS, routing, placement, grid, macros, clocks, constraints, equivalence, the
+RTL comparison and crossings, meets hold at every corner, and misses setup at
+the slow corner by 0.072 ns on four endpoints. Slew and capacitance on the
+message SRAM inputs, five antenna nets and the scan port buffers' names, which
+stop the parasitics, power and IR checks, are open.
+
+RTL freeze: not declared. The first pass calls for one more RTL
+change, a write data register for each message bank at its macro, and the
+freeze follows it. The outline at this point: bounding core 2,497 x 2,313 um,
+L core area 4.332 mm2, die 2,516 x 2,336 um (build/flow/outline.txt).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| throughput, cycles a position at ten iterations | 28,000 | 24,211 | bench run `test=workload`, commit 434b7ba |
-| bench runs passing | 10 of 10 | 10 of 10 | `signoff --only lock,design,bench`, commit 434b7ba |
-| core clock, slow corner with OCV | 8.695 ns | WNS -0.599 ns at placement, ideal clocks | runs/first-placement.rst |
-| hold at slow and fast corners | 0 | -0.737 ns at placement (SRAM inputs, no tree yet) | runs/first-placement.rst |
-| cells (logic_cells at first synthesis) | about 32,000, ceiling 64,000 | 40,731 | runs/first-synthesis.rst |
+| throughput, cycles a position at ten iterations | 28,000 | 24,211 | bench run `test=workload`, commit ec93707 |
+| bench runs, mutants, coverage | all pass; 26 of 30, 14 of 20; 90% | 10 of 10; 27 of 30, 19 of 20; lines 97.4%, branches 97.2% | `signoff --only bench,coverage,mutants`, commit fee516a |
+| planted review faults caught | all | 15 of 15 items | `signoff --only faults`, commit fee516a |
+| core clock setup, slow corner, OCV, extracted | 8.695 ns, slack >= 0 | -0.072 ns on 4 of 19,273 endpoints | `signoff --only timing`, runs/first-signoff.rst |
+| hold, slow and fast corners | slack >= 0 | +0.104 ns slow, +0.029 ns fast | `signoff --only timing` |
+| AHB clock and shift mode setup | slack >= 0 | met in every corner | `signoff --only timing` |
+| slew, capacitance, fanout | Liberty and SDC limits | 62 slew and 77 capacitance misses at slow | `signoff --only timing` |
+| cells, logic_cells | about 32,000, ceiling 64,000 | 40,731 at first synthesis, 37,592 in the routed netlist's synthesis | runs/first-synthesis.rst, build/flow/outline.txt at f86e52b |
 | starting utilization on the L | 52% | 51.9% | runs/first-synthesis.rst |
-| static IR drop a rail | 3% | not run | |
-| DRC, LVS, antennas | clean | not run | |
-| withdrawn 1024x64 macro in the build | none | none (macro_list check in `make synth`) | flow/macro_list.tcl |
+| SRAM clock lead over the registers' mean, slow corner | about 1.2 ns | 1.21 to 1.28 ns | runs/clock-and-route.rst |
+| global-route overflow | 0 | 0 | runs/clock-and-route.rst |
+| router markers | 0 | 0 | runs/clock-and-route.rst |
+| DRC (KLayout deck) | no marker | not finished in this pass | runs/first-signoff.rst |
+| LVS | clean | pass, 11 of 11 | `signoff --only decks` |
+| antennas | none | 5 nets | `signoff --only layout` |
+| static IR drop a rail | 3% | not measured (power run stops on scan buffer names) | `signoff --only layout` |
+| TopMetal2 shapes | none | none | `make check-layout` |
+| scan chains | 16, one clock each | 16 shift through (15 on clk, 1 on hclk) | `make scan-shift` |
+| withdrawn 1024x64 macro in the build | none | none | `flow/macro_list.tcl` in `make synth`, `make check-layout` |
 
-Open items are listed in signoff/pending and tb/pending with their figures.
+Every miss stands in signoff/pending with its figure. The bench has no
+failing run, so tb/pending is empty.
+
+## Open items
+
+Each stands in signoff/pending with its figure.
+
+* Setup at the slow corner: -0.072 ns on four lane-control endpoints. Repair
+  in the ECO stage with sign-off's own parasitics.
+* Slew and capacitance on the message SRAM inputs: one write data register
+  drives both banks across a channel. One register a bank is the next RTL
+  change.
+* Scan port buffers named with brackets: 64 nets without parasitics, and the
+  power and IR checks stop. The scan stage must name them plainly.
+* Five antenna nets after repair.
+* DRC, gatesim and a whole uninterrupted `make signoff` run have not completed;
+  runs/signoff.csv has no figures yet.
+* The cell count is 40,731 logic cells against the planned 32,000 at 32
+  lanes; LANES stays 32 for the reasons in runs/first-synthesis.rst.
+* Decoding collapses between 1% and 1.5% QBER with the five-position window
+  (model study in runs/). No QBER target is stated.
+* Mutant 19 (a lane's check message clamped at 5 instead of 7) survives; it
+  needs a case whose decision hinges on a saturated message.
+* The hand-off views (`make views`) are written by flow/views.tcl; their
+  first run on this database is recorded in runs/first-signoff.rst.
 
 ## Running
 
-Tools: the `signoff` command (the project's sign-off), OpenROAD with OpenSTA,
-Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout, Python 3 with
-NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`. The test command is
+Tools: the `signoff` command (the project's sign-off, required), OpenROAD
+with OpenSTA, Yosys with read_slang, Verilator 5, Icarus Verilog 13, KLayout,
+Python 3 with NumPy, ImageMagick for pictures, and the IHP SG13G2 kit in
+`$PDK_ROOT` with OpenROAD-flow-scripts' platform in `$FLOW_HOME`. The test
+command is
 
     make ci
 
-which `.ci/run` calls. It checks the model's expected data, runs the lane
-bench, the testbench with mutants under `signoff`, and the flow through
-placement with `signoff run --early` and the floorplan check.
+which `.ci/run` calls. It checks the model's expected data against a fresh
+run of the model, runs the lane bench and the four-state reset simulation of
+the RTL, runs `signoff run ... --only lock,design,bench,coverage,mutants`, and
+takes the flow through synthesis, scan stitching and placement, where it runs
+`signoff run ... --early` and the floorplan check.
 
 | target | does |
 |---|---|
-| `make synth`, `floorplan`, `place` | flow stages into build/flow |
-| `make bench`, `make mutants` | `signoff run ... --only lock,design,bench[,mutants]` |
-| `make model` | regenerates the expected data and compares |
-| `make lane-bench` | cn_lane against the model's lane vectors |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | flow stages into build/flow, each saving its database |
+| `make signoff` | everything to GDS, the whole `signoff` run, then the own checks below |
+| `make scan-shift`, `four-state-netlist`, `check-layout` | own checks of the final database and GDS |
+| `make views` | LEF, Liberty and SPEF a corner, netlist and SDC into build/flow/views |
+| `make bench`, `make mutants` | `signoff run ... --only` the bench, coverage and mutants |
+| `make model`, `make lane-bench`, `make four-state` | model data, lane bench, RTL reset simulation |
 
-## Layout of the repository
+## Repository
 
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module a file |
-| tb/ | top-level testbench and the lane bench |
+| tb/ | top-level testbench, lane bench, four-state bench |
 | model/ | bit-exact reference model and case generator |
 | tests/cases/ | expected data written by model/generate_cases.py |
+| tests/faults/ | patches that plant the review's faults |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | Tcl flow by stage, driven by the Makefile |
-| scripts/ | the project's own checks of the placed design |
-| signoff/ | sign-off configuration and the locked limits |
-| doc/ | specification, interface, design review, test plan |
+| scripts/ | the project's own checks |
+| signoff/ | sign-off configuration, faults and the locked limits |
+| doc/ | specification, interface, design review, test plan, integration notes |
 | runs/ | run table and records |
