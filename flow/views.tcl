@@ -12,6 +12,35 @@ if {$corner eq "typ"} {
         set macro_lib($name,typ) $macro_lib($name,typical)
     }
 }
+# The abstract's obstructions follow the L, leave the notch and TopMetal2 to
+# the chip, and an OVERLAP polygon gives the outline. write_abstract_lef
+# blocks the whole bounding rectangle on every layer up to TopMetal2.
+proc write_l_abstract {source target} {
+    global build_dir
+    set channel [open $build_dir/outline.txt]
+    set outline [read $channel]
+    close $channel
+    regexp -line {^die_polygon (.*)$} $outline -> die
+    lassign $die x0 y0 x1 - - notch_y notch_x - - y1
+    set lines {}
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+        lappend lines "    LAYER $layer ;"
+        lappend lines "     RECT  $x0 $y0 $x1 $notch_y ;"
+        lappend lines "     RECT  $x0 $notch_y $notch_x $y1 ;"
+    }
+    lappend lines "    LAYER OVERLAP ;"
+    lappend lines "     POLYGON  $die ;"
+    set channel [open $source]
+    set text [read $channel]
+    close $channel
+    if {![regsub {\n  OBS\n.*?\n  END\n} $text "\n  OBS\n[join $lines \n]\n  END\n" text]} {
+        error "no OBS section in $source"
+    }
+    set channel [open $target w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
 load_stage final $corner
 set ::clock_tree_built 1
 read_flow_constraints
@@ -25,7 +54,9 @@ write_timing_model -library_name jaufen_ldpc_$corner $views_dir/jaufen_ldpc.$cor
 
 # Corner-free views, written once with the slow corner
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views_dir/jaufen_ldpc.lef
+    write_abstract_lef -bloat_occupied_layers $views_dir/jaufen_ldpc.lef.full
+    write_l_abstract $views_dir/jaufen_ldpc.lef.full $views_dir/jaufen_ldpc.lef
+    file delete $views_dir/jaufen_ldpc.lef.full
     write_verilog $views_dir/jaufen_ldpc.v
     file copy -force constraints/jaufen_ldpc.func.sdc constraints/jaufen_ldpc.shift.sdc $views_dir
 }

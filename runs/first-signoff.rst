@@ -69,3 +69,10 @@ By class:
 * antennas: 5 nets, among them the scan port nets again.
 * DRC: the KLayout deck was still running when this record was written.
 * gatesim, faults in a whole run, record: not run in this pass.
+
+Views: ``make views`` wrote the LEF, Liberty and SPEF at the slow, typical and
+fast corners, the netlist and both SDC files in about a minute a corner. The
+first LEF blocked the whole bounding rectangle on every layer up to
+TopMetal2, so the abstract now keeps the obstructions to the L, leaves the
+notch and TopMetal2 free and carries the outline as an OVERLAP polygon. It
+reads back into OpenROAD as a 2,516.16 x 2,336.04 um macro.

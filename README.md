@@ -73,8 +73,11 @@ Each stands in signoff/pending with its figure.
   (model study in runs/). No QBER target is stated.
 * Mutant 19 (a lane's check message clamped at 5 instead of 7) survives; it
   needs a case whose decision hinges on a saturated message.
-* The hand-off views (`make views`) are written by flow/views.tcl; their
-  first run on this database is recorded in runs/first-signoff.rst.
+* The hand-off views (`make views`: LEF with the L as obstructions and an
+  OVERLAP polygon and nothing on TopMetal2, Liberty a corner, SPEF, netlist,
+  SDC) were written from this database. The SPEF of every corner comes from
+  the platform's one extraction rule set, so the corners' SPEF files are
+  equal, and the Liberty views rest on them.
 
 ## Running
 
