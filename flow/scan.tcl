@@ -45,9 +45,11 @@ proc port_buffer {port_name side} {
             return [[$inst findITerm [expr {$side eq "input" ? "X" : "A"}]] getNet]
         }
     }
+    # Brackets in instance and net names do not survive a SPEF round trip
+    set plain [string map {[ _ ] ""} $port_name]
     set master [[ord::get_db] findMaster $scan(port_buffer)]
-    set inst [odb::dbInst_create [block] $master ${side}_$port_name]
-    set inner [odb::dbNet_create [block] ${side}_net_$port_name]
+    set inst [odb::dbInst_create [block] $master ${side}_$plain]
+    set inner [odb::dbNet_create [block] ${side}_net_$plain]
     foreach iterm $iterms {
         $iterm disconnect
         $iterm connect $inner
