@@ -76,3 +76,20 @@ first LEF blocked the whole bounding rectangle on every layer up to
 TopMetal2, so the abstract now keeps the obstructions to the L, leaves the
 notch and TopMetal2 free and carries the outline as an OVERLAP polygon. It
 reads back into OpenROAD as a 2,516.16 x 2,336.04 um macro.
+
+Scan port names: an ECO on the final database (flow/eco_names.tcl, commit
+f554020) renamed the 48 scan port buffers and nets without brackets, and the
+GDS was streamed again. ``--only timing`` and ``--only layout`` then gave:
+
+.. code-block:: text
+
+   PASS  parasitics   (3 corners)
+   OPEN  slack        35 of 36 items passed   (unchanged, -0.071505 ns)
+   PASS  power        power_mw=112.62 (internal 89.9, switching 22.7, clock 37.7, macros 30.1)
+   PASS  ir           ir_drop_pct=0.116, ir_drop_mv=1.397
+   OPEN  antenna      5 nets, worst input_net_scan_in_14 at 806.65 against 200
+
+The IR figure has every TopMetal1 strap as a feed point, the tool's default,
+which shows little. The chip's TopMetal2 crossings (doc/integration.rst) are
+the next power sources to give it. LVS ran on the GDS before the rename, which
+moved no shape.

@@ -17,11 +17,12 @@ SRAM macros on an L-shaped outline.
 The block is **not signed off**. RTL, testbench and reference model agree bit
 for bit, the bench catches every planted fault of the design review, and the
 flow reaches a routed database. The first sign-off pass (runs/first-signoff.rst) passes
-LVS, routing, placement, grid, macros, clocks, constraints, equivalence, the
-RTL comparison and crossings, meets hold at every corner, and misses setup at
+LVS, routing, placement, grid, macros, parasitics, power, IR, clocks,
+constraints, equivalence, the RTL comparison and crossings, meets hold at every corner, and misses setup at
 the slow corner by 0.072 ns on four endpoints. Slew and capacitance on the
-message SRAM inputs, five antenna nets and the scan port buffers' names, which
-stop the parasitics, power and IR checks, are open.
+message SRAM inputs and five antenna nets are open. The scan port buffers'
+bracketed names stopped the parasitics, power and IR checks until an ECO
+renamed them; those checks then passed.
 
 RTL freeze: not declared. The first pass calls for one more RTL
 change, a write data register for each message bank at its macro, and the
@@ -45,7 +46,8 @@ L core area 4.332 mm2, die 2,516 x 2,336 um (build/flow/outline.txt).
 | DRC (KLayout deck) | no marker | not finished in this pass | runs/first-signoff.rst |
 | LVS | clean | pass, 11 of 11 | `signoff --only decks` |
 | antennas | none | 5 nets | `signoff --only layout` |
-| static IR drop a rail | 3% | not measured (power run stops on scan buffer names) | `signoff --only layout` |
+| static IR drop a rail | 3% | 0.12% (1.4 mV), every TopMetal1 strap fed; the chip's crossing points of doc/integration.rst not yet given | `signoff --only layout`, commit f554020 |
+| power on the workload | none | 112.6 mW (clock 37.7, macros 30.1) | `signoff --only layout`, commit f554020 |
 | TopMetal2 shapes | none | none | `make check-layout` |
 | scan chains | 16, one clock each | 16 shift through (15 on clk, 1 on hclk) | `make scan-shift` |
 | withdrawn 1024x64 macro in the build | none | none | `flow/macro_list.tcl` in `make synth`, `make check-layout` |
@@ -62,8 +64,9 @@ Each stands in signoff/pending with its figure.
 * Slew and capacitance on the message SRAM inputs: one write data register
   drives both banks across a channel. One register a bank is the next RTL
   change.
-* Scan port buffers named with brackets: 64 nets without parasitics, and the
-  power and IR checks stop. The scan stage must name them plainly.
+* IR drop was measured with every TopMetal1 strap as a feed point (0.12%).
+  The feed points where the chip's TopMetal2 straps cross them, at the pitch
+  in doc/integration.rst, are not yet given to sign-off as power sources.
 * Five antenna nets after repair.
 * DRC, gatesim and a whole uninterrupted `make signoff` run have not completed;
   runs/signoff.csv has no figures yet.
