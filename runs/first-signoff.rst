@@ -32,6 +32,7 @@ Verdicts, in the tool's own lines where they failed:
          (ratio 806.65, at most 200.00)
    ERROR power, ir    the parasitics do not fit the layout (instance input_scan_in\[0\]:A not found)
    PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed, 2019 s
    PASS  size, structure, equiv, crossings, rtl
 
 Timing figures: setup slack -0.072 ns at the slow corner and +2.31 ns at the
@@ -67,7 +68,7 @@ By class:
   brackets do not survive the SPEF round trip, so 64 nets carry no parasitics
   and the power run stops. The scan stage must name them without brackets.
 * antennas: 5 nets, among them the scan port nets again.
-* DRC: the KLayout deck was still running when this record was written.
+* DRC: the kit's KLayout deck passed (``PASS  drc  3 of 3 items passed, 2019 s``), on the GDS streamed before the rename, which changed no shape.
 * gatesim, faults in a whole run, record: not run in this pass.
 
 Views: ``make views`` wrote the LEF, Liberty and SPEF at the slow, typical and

@@ -17,7 +17,7 @@ SRAM macros on an L-shaped outline.
 The block is **not signed off**. RTL, testbench and reference model agree bit
 for bit, the bench catches every planted fault of the design review, and the
 flow reaches a routed database. The first sign-off pass (runs/first-signoff.rst) passes
-LVS, routing, placement, grid, macros, parasitics, power, IR, clocks,
+DRC, LVS, routing, placement, grid, macros, parasitics, power, IR, clocks,
 constraints, equivalence, the RTL comparison and crossings, meets hold at every corner, and misses setup at
 the slow corner by 0.072 ns on four endpoints. Slew and capacitance on the
 message SRAM inputs and five antenna nets are open. The scan port buffers'
@@ -43,7 +43,7 @@ L core area 4.332 mm2, die 2,516 x 2,336 um (build/flow/outline.txt).
 | SRAM clock lead over the registers' mean, slow corner | about 1.2 ns | 1.21 to 1.28 ns | runs/clock-and-route.rst |
 | global-route overflow | 0 | 0 | runs/clock-and-route.rst |
 | router markers | 0 | 0 | runs/clock-and-route.rst |
-| DRC (KLayout deck) | no marker | not finished in this pass | runs/first-signoff.rst |
+| DRC (the kit's KLayout deck, main and extra rules) | no marker | pass, 3 of 3 | `signoff --only decks`, runs/first-signoff.rst |
 | LVS | clean | pass, 11 of 11 | `signoff --only decks` |
 | antennas | none | 5 nets | `signoff --only layout` |
 | static IR drop a rail | 3% | 0.12% (1.4 mV), every TopMetal1 strap fed; the chip's crossing points of doc/integration.rst not yet given | `signoff --only layout`, commit f554020 |
@@ -68,7 +68,7 @@ Each stands in signoff/pending with its figure.
   The feed points where the chip's TopMetal2 straps cross them, at the pitch
   in doc/integration.rst, are not yet given to sign-off as power sources.
 * Five antenna nets after repair.
-* DRC, gatesim and a whole uninterrupted `make signoff` run have not completed;
+* gatesim and a whole uninterrupted `make signoff` run have not completed, so
   runs/signoff.csv has no figures yet.
 * The cell count is 40,731 logic cells against the planned 32,000 at 32
   lanes; LANES stays 32 for the reasons in runs/first-synthesis.rst.
