@@ -68,7 +68,7 @@ By class:
   brackets do not survive the SPEF round trip, so 64 nets carry no parasitics
   and the power run stops. The scan stage must name them without brackets.
 * antennas: 5 nets, among them the scan port nets again.
-* DRC: the kit's KLayout deck passed (``PASS  drc  3 of 3 items passed, 2019 s``), on the GDS streamed before the rename, which changed no shape.
+* DRC: the kit's KLayout deck passed (``PASS  drc  3 of 3 items passed, 2019 s``), on the GDS streamed before the rename, which changed no shape. Its notes say that metal density was not checked and that the kit's SRAMs are black boxes.
 * gatesim, faults in a whole run, record: not run in this pass.
 
 Views: ``make views`` wrote the LEF, Liberty and SPEF at the slow, typical and

@@ -43,7 +43,7 @@ L core area 4.332 mm2, die 2,516 x 2,336 um (build/flow/outline.txt).
 | SRAM clock lead over the registers' mean, slow corner | about 1.2 ns | 1.21 to 1.28 ns | runs/clock-and-route.rst |
 | global-route overflow | 0 | 0 | runs/clock-and-route.rst |
 | router markers | 0 | 0 | runs/clock-and-route.rst |
-| DRC (the kit's KLayout deck, main and extra rules) | no marker | pass, 3 of 3 | `signoff --only decks`, runs/first-signoff.rst |
+| DRC (the kit's KLayout deck, main and extra rules) | no marker | pass, 3 of 3 (density not checked) | `signoff --only decks`, runs/first-signoff.rst |
 | LVS | clean | pass, 11 of 11 | `signoff --only decks` |
 | antennas | none | 5 nets | `signoff --only layout` |
 | static IR drop a rail | 3% | 0.12% (1.4 mV), every TopMetal1 strap fed; the chip's crossing points of doc/integration.rst not yet given | `signoff --only layout`, commit f554020 |
