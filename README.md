@@ -40,7 +40,7 @@ L core area 4.332 mm2, die 2,516 x 2,336 um (build/flow/outline.txt).
 | slew, capacitance, fanout | Liberty and SDC limits | 62 slew and 77 capacitance misses at slow | `signoff --only timing` |
 | cells, logic_cells | about 32,000, ceiling 64,000 | 40,731 at first synthesis, 37,592 in the routed netlist's synthesis | runs/first-synthesis.rst, build/flow/outline.txt at f86e52b |
 | starting utilization on the L | 52% | 51.9% | runs/first-synthesis.rst |
-| SRAM clock lead over the registers' mean, slow corner | about 1.2 ns | 1.21 to 1.28 ns | runs/clock-and-route.rst |
+| SRAM clock lead over the registers' mean, slow corner | about 1.2 ns | 1.17 to 1.41 ns, extracted | `make check-layout`, runs/first-signoff.rst |
 | global-route overflow | 0 | 0 | runs/clock-and-route.rst |
 | router markers | 0 | 0 | runs/clock-and-route.rst |
 | DRC (the kit's KLayout deck, main and extra rules) | no marker | pass, 3 of 3 (density not checked) | `signoff --only decks`, runs/first-signoff.rst |
