@@ -180,7 +180,7 @@ proc notch_corner {polygon} {
     return [lindex $inner 0]
 }
 
-# Clock arrivals from the sign-off SDC procedures' latencies, midway between early and late: {clock {pin {corner ns}}}
+# Clock arrivals from the SDC helper's latencies, midway between early and late: {clock {pin {corner ns}}}
 proc clock_arrivals {} {
     set found {}
     dict for {clock pins} [::clock_arrival::latencies] {
