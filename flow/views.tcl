@@ -20,7 +20,9 @@ proc write_l_abstract {source target} {
     set channel [open $build_dir/outline.txt]
     set outline [read $channel]
     close $channel
-    regexp -line {^die_polygon (.*)$} $outline -> die
+    if {![regexp -line {^die_polygon (.*)$} $outline -> die] || [llength $die] != 12} {
+        error "$build_dir/outline.txt holds no six-corner die polygon"
+    }
     lassign $die x0 y0 x1 - - notch_y notch_x - - y1
     set lines {}
     foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
