@@ -320,9 +320,6 @@ module jaufen_ldpc #(
   );
 
   // Stage 1: posterior address and write registers
-  logic                 posterior_enable_q;
-  logic                 posterior_write_q;
-  logic [8:0]           posterior_address_q;
   logic [LANES-1:0]     posterior_lanes_q;
   logic [255:0]         posterior_data_q;
   logic [255:0]         posterior_mask;
@@ -343,20 +340,37 @@ module jaufen_ldpc #(
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      posterior_enable_q <= 1'b0;
-      posterior_write_q <= 1'b0;
-      posterior_address_q <= 9'd0;
       posterior_lanes_q <= '0;
     end else begin
-      posterior_enable_q <= posterior_enable;
-      posterior_write_q <= posterior_write;
-      posterior_address_q <= posterior_address;
       posterior_lanes_q <= posterior_lanes;
     end
   end
 
   always_ff @(posedge clk) begin
     posterior_data_q <= 256'(posterior_data_next);
+  end
+
+  // Enable, write and address are registered once for each posterior macro. The four macros
+  // stand about a millimetre apart, and one shared register failed the slow corner's slew and
+  // capacitance limits at their pins. The copies are equal logic; keep stops synthesis from
+  // merging them back into one flop.
+  for (genvar macro = 0; macro < 4; macro++) begin : g_posterior_port
+    logic       enable;
+    logic       write;
+    logic [8:0] address;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        enable <= 1'b0;
+        write <= 1'b0;
+        address <= 9'd0;
+      end else begin
+        enable <= posterior_enable;
+        write <= posterior_write;
+        address <= posterior_address;
+      end
+    end
   end
 
   for (genvar lane = 0; lane < 32; lane++) begin : g_mask
@@ -370,9 +384,9 @@ module jaufen_ldpc #(
   // Stage 2: posterior memories
   sram_512x64 u_posterior_0 (
     .clk        (clk),
-    .enable     (posterior_enable_q),
-    .write      (posterior_write_q),
-    .address    (posterior_address_q),
+    .enable     (g_posterior_port[0].enable),
+    .write      (g_posterior_port[0].write),
+    .address    (g_posterior_port[0].address),
     .write_data (posterior_data_q[63:0]),
     .write_mask (posterior_mask[63:0]),
     .read_data  (posterior_read_raw[63:0])
@@ -380,9 +394,9 @@ module jaufen_ldpc #(
 
   sram_512x64 u_posterior_1 (
     .clk        (clk),
-    .enable     (posterior_enable_q),
-    .write      (posterior_write_q),
-    .address    (posterior_address_q),
+    .enable     (g_posterior_port[1].enable),
+    .write      (g_posterior_port[1].write),
+    .address    (g_posterior_port[1].address),
     .write_data (posterior_data_q[127:64]),
     .write_mask (posterior_mask[127:64]),
     .read_data  (posterior_read_raw[127:64])
@@ -390,9 +404,9 @@ module jaufen_ldpc #(
 
   sram_512x64 u_posterior_2 (
     .clk        (clk),
-    .enable     (posterior_enable_q),
-    .write      (posterior_write_q),
-    .address    (posterior_address_q),
+    .enable     (g_posterior_port[2].enable),
+    .write      (g_posterior_port[2].write),
+    .address    (g_posterior_port[2].address),
     .write_data (posterior_data_q[191:128]),
     .write_mask (posterior_mask[191:128]),
     .read_data  (posterior_read_raw[191:128])
@@ -400,9 +414,9 @@ module jaufen_ldpc #(
 
   sram_512x64 u_posterior_3 (
     .clk        (clk),
-    .enable     (posterior_enable_q),
-    .write      (posterior_write_q),
-    .address    (posterior_address_q),
+    .enable     (g_posterior_port[3].enable),
+    .write      (g_posterior_port[3].write),
+    .address    (g_posterior_port[3].address),
     .write_data (posterior_data_q[255:192]),
     .write_mask (posterior_mask[255:192]),
     .read_data  (posterior_read_raw[255:192])
@@ -442,74 +456,92 @@ module jaufen_ldpc #(
     assign forward_hard[lane] = forward_out[lane*8+6];
   end
 
-  // Message memories, bank 0 for words 0 to 511
-  logic         message_enable_0_q;
-  logic         message_enable_1_q;
-  logic         message_write_q;
-  logic [8:0]   message_address_q;
+  // Message memories: bank 0 holds words 0 to 511 and bank 1 words 512 to 1023; lo and hi are
+  // the two 64-bit halves of a word.
   logic         message_bank_q;
-  logic [127:0] message_data_q;
   logic [127:0] message_read_0;
   logic [127:0] message_read_1;
   logic [127:0] message_read_q;
   logic [LANES*4-1:0] c2v_new;
+  logic [127:0] message_data_next;
+
+  assign message_data_next = 128'(c2v_new);
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      message_enable_0_q <= 1'b0;
-      message_enable_1_q <= 1'b0;
-      message_write_q <= 1'b0;
-      message_address_q <= 9'd0;
       message_bank_q <= 1'b0;
     end else begin
-      message_enable_0_q <= message_enable && !message_address[9];
-      message_enable_1_q <= message_enable && message_address[9];
-      message_write_q <= message_write;
-      message_address_q <= message_address[8:0];
       message_bank_q <= message_address[9];
     end
   end
 
-  always_ff @(posedge clk) begin
-    message_data_q <= 128'(c2v_new);
+  // Enable, write, address and write data are registered once for each message macro, in the
+  // order lo_0, hi_0, lo_1, hi_1. The banks face each other across a channel, and one shared
+  // write data register failed the slow corner's slew and capacitance limits at both banks'
+  // pins. The copies are equal logic; keep stops synthesis from merging them back into one flop.
+  for (genvar macro = 0; macro < 4; macro++) begin : g_message_port
+    localparam logic BANK = 1'(macro / 2);
+    localparam int   HALF = macro % 2;
+    logic        enable;
+    logic        write;
+    logic [8:0]  address;
+    logic [63:0] write_data;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        enable <= 1'b0;
+        write <= 1'b0;
+        address <= 9'd0;
+      end else begin
+        enable <= message_enable && (message_address[9] == BANK);
+        write <= message_write;
+        address <= message_address[8:0];
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      write_data <= message_data_next[HALF*64 +: 64];
+    end
   end
 
   sram_512x64 u_message_lo_0 (
     .clk        (clk),
-    .enable     (message_enable_0_q),
-    .write      (message_write_q),
-    .address    (message_address_q),
-    .write_data (message_data_q[63:0]),
+    .enable     (g_message_port[0].enable),
+    .write      (g_message_port[0].write),
+    .address    (g_message_port[0].address),
+    .write_data (g_message_port[0].write_data),
     .write_mask ({64{1'b1}}),
     .read_data  (message_read_0[63:0])
   );
 
   sram_512x64 u_message_hi_0 (
     .clk        (clk),
-    .enable     (message_enable_0_q),
-    .write      (message_write_q),
-    .address    (message_address_q),
-    .write_data (message_data_q[127:64]),
+    .enable     (g_message_port[1].enable),
+    .write      (g_message_port[1].write),
+    .address    (g_message_port[1].address),
+    .write_data (g_message_port[1].write_data),
     .write_mask ({64{1'b1}}),
     .read_data  (message_read_0[127:64])
   );
 
   sram_512x64 u_message_lo_1 (
     .clk        (clk),
-    .enable     (message_enable_1_q),
-    .write      (message_write_q),
-    .address    (message_address_q),
-    .write_data (message_data_q[63:0]),
+    .enable     (g_message_port[2].enable),
+    .write      (g_message_port[2].write),
+    .address    (g_message_port[2].address),
+    .write_data (g_message_port[2].write_data),
     .write_mask ({64{1'b1}}),
     .read_data  (message_read_1[63:0])
   );
 
   sram_512x64 u_message_hi_1 (
     .clk        (clk),
-    .enable     (message_enable_1_q),
-    .write      (message_write_q),
-    .address    (message_address_q),
-    .write_data (message_data_q[127:64]),
+    .enable     (g_message_port[3].enable),
+    .write      (g_message_port[3].write),
+    .address    (g_message_port[3].address),
+    .write_data (g_message_port[3].write_data),
     .write_mask ({64{1'b1}}),
     .read_data  (message_read_1[127:64])
   );
