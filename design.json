@@ -64,7 +64,8 @@
       "+test=ahb_reset +seed=7",
       "+test=reset_sweep +seed=8",
       "+test=short_blocks +seed=9",
-      "+test=final_columns +seed=10"
+      "+test=final_columns +seed=10",
+      "+test=lane_magnitude +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

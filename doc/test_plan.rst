@@ -125,6 +125,22 @@ review, R2-n from the second).
      - Bit-exact output.
      -
      - R2-1, R2-3
+   * - ``lane_magnitude``
+     - Case ``lane_magnitude``: N = 3 at a QBER of 2.5%, M = 5, R = 8, three iterations, near the decoding threshold. New check messages take magnitudes across 0 to 7, and position 0 passes only after three reveal rounds. Random gaps and ready on all four links.
+     - Bit-exact output and reveal requests. A position's reveal requests carry rounds 1, 2, ... in order, and its status word counts the rounds whose answers were pinned. Some position needs two rounds or more.
+     -
+     -
+
+Run ``lane_magnitude`` answers a mutant that the other runs left alive: bit 1
+of the new c2v magnitude stuck at 0 in lane 20 alone (7 and 6 become 5 and
+4, 3 and 2 become 1 and 0). Lane i serves row i of every row group, so such a
+fault only shifts the messages of one row in 32, and in the other cases the
+blocks decode to the same words with the same rounds. Near the threshold the
+rounds a position needs depend on every magnitude. The model shows that the
+case's outputs change with any one of the three magnitude bits stuck at 0 or
+1 in lane 20, and ``model/find_lane_case.py``, which searched for the case,
+finds the same for bit 1 stuck at 0 in each of the 32 lanes. With the mutant
+put into a copy of the RTL by hand, position 0 asks for a fourth round.
 
 The workload figure is the largest interval between the status words of
 consecutive positions over the steps whose window holds five positions
@@ -173,6 +189,10 @@ the bench faults were planted in a copy of the bench.
    * - ``short_blocks`` on the mutant that inverts bit 5 of the next output
        position in the key output
      - position 32 key word 0 mismatch, read before position 32 was loaded
+   * - ``lane_magnitude`` on a copy of the RTL with bit 1 of lane 20's new
+       c2v magnitude stuck at 0 (the other ten runs pass on it)
+     - reveal request not expected (round 4 of position 0), then position 0
+       status with 4 rounds where 3 are expected
 
 Planted faults
 --------------

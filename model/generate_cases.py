@@ -1,6 +1,7 @@
 # Testbench cases from the reference model
 
 import argparse
+import contextlib
 import os
 import random
 import sys
@@ -181,6 +182,12 @@ CHECK_THREE = Params(n=3, punctured=0, reveal_size=8, magnitude=31, offset=1,
                      iterations=2, reveal_iterations=2, round_limit=2, session=0x18)
 CHECK_THREE_SEED = 1
 
+LANE_MAGNITUDE = Params(n=3, punctured=64, reveal_size=8, magnitude=5, offset=1,
+                        iterations=3, reveal_iterations=3, round_limit=4, session=0x1B)
+LANE_MAGNITUDE_QBER = 0.025
+LANE_MAGNITUDE_SEED = 20
+LANE_MAGNITUDE_LANE = 20
+
 
 def workload_blocks(seed=WORKLOAD_SEED):
     return [plain_block(seed, WORKLOAD, WORKLOAD_QBER)]
@@ -230,6 +237,87 @@ def final_blocks(seed=FINAL_SEED):
 
 def check_three_blocks(seed=CHECK_THREE_SEED):
     return [pair_block(seed, CHECK_THREE, 0)]
+
+
+def lane_magnitude_blocks(seed=LANE_MAGNITUDE_SEED):
+    # Near the threshold, so that position 0 needs several reveal rounds, with
+    # a small channel magnitude and few iterations, so that new c2v
+    # magnitudes are spread over 0 to 7 rather than stuck at 7.
+    return [plain_block(seed, LANE_MAGNITUDE, LANE_MAGNITUDE_QBER)]
+
+
+# Faults in one lane's new c2v magnitude
+#
+# These break the specification on purpose, to show that a case depends on
+# every bit of the magnitude that one lane writes, as model.decode's own
+# switches do for other rules. model/find_lane_case.py searches blocks with
+# them.
+
+def faulty_group_update(lane, bit=1, stuck=0):
+    """model.group_update with one bit of lane's new c2v magnitude stuck.
+
+    The bit is stuck after the clamp to 7 and before the zero of a negative
+    other - offset, as in the lane's mux tree, so a bit stuck at 0 turns 7
+    into 5 when bit is 1, and a bit stuck at 1 shows only where other -
+    offset >= 0. A magnitude that becomes 0 is stored with sign 0. With lane
+    None there is no fault, which checks this copy against the model.
+    """
+    def update(posterior, pin, old, fixed, syndrome, offset):
+        v2c = np.where(fixed, np.where(posterior < 0, -63, 63),
+                       np.clip(posterior - old, -63, 63))
+        magnitude = np.abs(v2c)
+        sign = (v2c < 0).astype(np.uint8)
+        index = np.argmin(magnitude, axis=0)
+        ordered = np.sort(magnitude, axis=0)
+        min1 = ordered[0]
+        min2 = np.minimum(ordered[1], 63)
+        parity = np.bitwise_xor.reduce(sign, axis=0)
+
+        edge = np.arange(v2c.shape[0]).reshape((-1,) + (1,) * (v2c.ndim - 1))
+        other = np.where(edge == index, min2, min1)
+        new_magnitude = np.clip(other - offset, 0, 7)
+        if lane is not None:
+            if stuck:
+                reached = (other[:, lane] - offset) >= 0
+                new_magnitude[:, lane] = np.where(reached, new_magnitude[:, lane] | (1 << bit),
+                                                  new_magnitude[:, lane])
+            else:
+                new_magnitude[:, lane] &= 7 & ~(1 << bit)
+        new_sign = parity ^ sign ^ syndrome
+        new_message = np.where((new_sign == 1) & (new_magnitude > 0),
+                               -new_magnitude, new_magnitude).astype(np.int16)
+        new_posterior = np.where(pin, v2c, np.clip(v2c + new_message, -64, 63))
+        return new_posterior.astype(np.int16), new_message
+    return update
+
+
+@contextlib.contextmanager
+def lane_fault(lane, bit=1, stuck=0):
+    """Within the block, the model decodes with the fault in one lane."""
+    original = model.group_update
+    model.group_update = faulty_group_update(lane, bit, stuck)
+    try:
+        yield
+    finally:
+        model.group_update = original
+
+
+def output_differences(good, bad):
+    """(key words, status words, reveal requests) of two results that differ."""
+    good_out, good_requests, _ = good
+    bad_out, bad_requests, _ = bad
+    key = status = 0
+    for i in range(max(len(good_out), len(bad_out))):
+        a = good_out[i] if i < len(good_out) else None
+        b = bad_out[i] if i < len(bad_out) else None
+        if a != b:
+            if i % 65 == 64:
+                status += 1
+            else:
+                key += 1
+    requests = (sum(a != b for a, b in zip(good_requests, bad_requests))
+                + abs(len(good_requests) - len(bad_requests)))
+    return key, status, requests
 
 
 # What each case must show
@@ -354,6 +442,31 @@ def shows_check_three(blocks):
     return summary(trace)
 
 
+def shows_lane_magnitude(blocks):
+    block = blocks[0]
+    trace = block.trace
+    require(all(r["cause"] == model.CAUSE_NONE for r in trace), "lane_magnitude fails")
+    require(max(r["rounds"] for r in trace) >= 2, "no position needs two reveal rounds")
+    with lane_fault(None):
+        copy = block.run()
+    require(copy == block.result, "the faulty lane's copy of the row-group arithmetic "
+            "differs from the model with no fault")
+    lane = LANE_MAGNITUDE_LANE
+    notes = []
+    for bit in range(3):
+        for stuck in (0, 1):
+            with lane_fault(lane, bit, stuck):
+                faulty = block.run()
+            key, status, requests = output_differences(block.result, faulty)
+            require(key or status or requests,
+                    f"bit {bit} of lane {lane}'s magnitude stuck at {stuck} changes nothing")
+            if (bit, stuck) == (1, 0):
+                notes.append(f"bit 1 stuck at 0: {summary(faulty[2])}, {key} key, {status} status "
+                             f"and {requests} request words differ")
+    return f"{summary(trace)}; lane {lane}, every magnitude bit stuck at 0 or 1 is seen; " \
+           + "; ".join(notes)
+
+
 CASE_LIST = [
     ("workload", workload_blocks, shows_workload),
     ("reveal", reveal_blocks, shows_reveal),
@@ -363,6 +476,7 @@ CASE_LIST = [
     ("reset_block", reset_blocks, shows_reset),
     ("final_columns", final_blocks, shows_final),
     ("check_three", check_three_blocks, shows_check_three),
+    ("lane_magnitude", lane_magnitude_blocks, shows_lane_magnitude),
 ]
 
 
