@@ -129,10 +129,19 @@ ECO_INPUTS := $(BUILD)/6_route.odb $(BUILD)/macros.tcl $(SETTINGS) flow/lib.tcl 
 $(BUILD)/eco.sha: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS))
 
+# Two rounds: the second repairs what routing the first round's changes left
+define eco_round
+	@start=$$(date +%s); export ECO_FROM=$(1) ECO_TO=$(2); \
+	$(OPENROAD) flow/extract.tcl > $(LOGS)/$(2)_extract.log 2>&1 || { tail -20 $(LOGS)/$(2)_extract.log; exit 1; }; \
+	$(OPENROAD) flow/eco.tcl > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(LOGS)/$(2).seconds
+endef
+
 $(BUILD)/6_eco.odb: $(BUILD)/eco.sha | $(LOGS)
-	$(call run_stage,6_extract,flow/extract.tcl)
-	$(call run_stage,6_eco,flow/eco.tcl)
-	@cat $(BUILD)/reports/eco_routed_timing.txt
+	@rm -f $@ $(BUILD)/6_eco1.odb
+	$(call eco_round,6_route,6_eco1)
+	$(call eco_round,6_eco1,6_eco)
+	@cat $(BUILD)/reports/6_eco1_routed_timing.txt $(BUILD)/reports/6_eco_routed_timing.txt
 
 eco: $(BUILD)/6_eco.odb
 
@@ -152,7 +161,8 @@ $(BUILD)/final.def: $(BUILD)/final.odb
 final: $(BUILD)/final.odb
 
 # GDS from the DEF, with the kit's cell and SRAM layouts
-$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
+# The final stage writes the DEF beside the database, so the GDS follows the database's date
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
 	@rm -f $@
 	$${PYTHON_EXE:-python3} flow/gds.py $(BUILD)/final.def $@ > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 	@tail -1 $(LOGS)/gds.log
@@ -168,12 +178,14 @@ pictures: $(BUILD)/final.def $(BUILD)/5_grt.odb
 	$${PYTHON_EXE:-python3} flow/picture.py $(BUILD)/final.def $(BUILD)/reports/final.png
 	QT_QPA_PLATFORM=offscreen openroad -gui -threads $(THREADS) flow/congestion_picture.tcl > $(LOGS)/congestion_picture.log 2>&1
 
-# Whole sign-off on the GDS
-# The whole sign-off run, then the project's own checks; any failure fails the target
+# The whole sign-off run, then the project's own checks; any failure fails the target.
+# RECORD=1 renews runs/signoff.csv from this run.
 signoff: gds
 	status=0; \
-	signoff run signoff/jaufen_ldpc.toml --out build/signoff/full -j $(THREADS) || status=1; \
-	$(MAKE) scan-shift four-state-netlist check-layout || status=1; \
+	$(MAKE) power-sources || status=1; \
+	$(MAKE) views || status=1; \
+	signoff run signoff/jaufen_ldpc.toml --out build/signoff/full -j $(THREADS) $(if $(RECORD),--record) || status=1; \
+	$(MAKE) -k scan-shift four-state-netlist check-layout || status=1; \
 	exit $$status
 
 # Checks of the placed design

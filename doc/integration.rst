@@ -39,8 +39,13 @@ TopMetal2, which belongs to the chip.
 
 The chip connects the block from TopMetal2 straps that run horizontally over
 it. We assume a TopMetal2 pitch of 151.2 um between straps of one net, twice
-the block's TopMetal1 pitch, with a via array at every crossing of a TopMetal2
-strap and a TopMetal1 strap of the same net. The static IR drop figure of the
+the block's TopMetal1 pitch, with the first ``VDD`` strap centred 37.8 um above
+the die's south edge and each ``VSS`` strap half a pitch above a ``VDD`` one,
+and a via array at every crossing of a TopMetal2 strap and a TopMetal1 strap of
+the same net. Those crossings are listed, as sign-off's supply feed points, in
+the sign-off configuration's power table (``signoff/power_sources.toml``,
+written by ``scripts/power_sources.tcl`` from the final database; ``make
+power-sources`` fails when the committed list is not what the database gives). The static IR drop figure of the
 block is computed with those crossings as its only feed points, so it holds
 only if the chip's grid is at least as dense. The drop in the chip's own grid
 comes on top. The 3% limit a rail is shared between the two levels, so the

@@ -3,7 +3,7 @@ source flow/lib.tcl
 source flow/report.tcl
 load_stage 3_place $corners
 read_flow_constraints
-source $platform_dir/setRC.tcl
+set_corner_rc
 set_dont_use $synth(dont_use)
 
 # SRAM clock pins leave the register tree
@@ -86,8 +86,8 @@ foreach {pin advance} [sram_advances slow] {
 }
 
 # Timing repair with the tree in place, both corners
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 0.03
+repair_timing -setup -skip_last_gasp -setup_margin $repair(setup_margin)
+repair_timing -hold -hold_margin $repair(hold_margin)
 detailed_placement
 check_placement
 global_connect

@@ -1,7 +1,7 @@
 # Picture of the global route's congestion (openroad -gui with QT_QPA_PLATFORM=offscreen)
 source flow/lib.tcl
 load_stage 5_grt
-source $platform_dir/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $routing(min_layer)-$routing(max_layer) -clock $routing(min_layer)-$routing(max_layer)
 foreach {layer adjustment} $routing(adjustment) {
     set_global_routing_layer_adjustment $layer $adjustment

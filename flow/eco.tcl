@@ -1,26 +1,27 @@
-# ECO stage: what routing left of setup, hold, slew and load, repaired on the routed database
+# ECO round: what routing left of setup, hold, slew and load, repaired on a routed database
+# (ECO_FROM) and saved as ECO_TO
 source flow/lib.tcl
 source flow/report.tcl
-load_stage 6_route $corners
+set source_stage $::env(ECO_FROM)
+set target_stage $::env(ECO_TO)
+load_stage $source_stage $corners
 set ::clock_tree_built 1
 read_flow_constraints
-source $platform_dir/setRC.tcl
+set_corner_rc
 set_dont_use $synth(dont_use)
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/6_route.spef
-}
-report_timing_summary eco_routed
+read_corner_spefs $build_dir/$source_stage
+report_timing_summary ${target_stage}_routed
 tee -quiet -variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-set channel [open $report_dir/eco_routed_electrical.txt w]
+set channel [open $report_dir/${target_stage}_routed_electrical.txt w]
 puts $channel $electrical
 close $channel
 
 # A clean routed design passes unchanged
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && ![string match *VIOLATED* $electrical]} {
     puts "no violation after routing, the routed database stands"
-    report_timing_summary eco
-    report_design eco
-    file copy -force $build_dir/6_route.odb $build_dir/6_eco.odb
+    report_timing_summary $target_stage
+    report_design $target_stage
+    file copy -force $build_dir/$source_stage.odb $build_dir/$target_stage.odb
     exit
 }
 
@@ -40,9 +41,12 @@ foreach {layer adjustment} $routing(adjustment) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-repair_design
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 0.03
+# Routing the repaired nets again moves slack by up to 0.1 ns either way, so the ECO keeps a wider
+# setup margin than global route. A hold margin of 0.12 ns took 984 delay cells, three of them on
+# one setup path, so hold keeps a small one.
+repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
+repair_timing -setup -skip_last_gasp -setup_margin 0.1
+repair_timing -hold -hold_margin 0.05
 
 # Only new and resized cells move
 set locked {}
@@ -77,22 +81,25 @@ dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "[dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${target_stage}_congestion.rpt
 
-# Antennas, routing and fill
+# Antennas on the new guides, then routing, fill and antennas on the routed wires
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement
 
-# The router stops on untouched pins next to new cells (DRT-1231, no access point) when it keeps the
-# old wires, so every signal net is routed again along its guides.
-foreach net [[block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement
 global_connect
-check_antennas -report_file $report_dir/eco_antennas.txt
 
-report_design eco
-save_stage 6_eco
+# The router can stop on untouched pins next to new cells (DRT-1231, no access point) while it keeps
+# the old wires. Every signal net is then routed again along its guides.
+if {[catch {route_and_repair_antennas $target_stage} message]} {
+    puts "routing the touched nets stopped ($message); every signal net is routed again"
+    foreach net [[block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    route_and_repair_antennas $target_stage
+}
+
+report_design $target_stage
+save_stage $target_stage

@@ -1,6 +1,5 @@
-# Parasitics of the routed design, in a session of their own: extraction drops the router's patches
+# Parasitics of a routed database (ECO_FROM), in a session of their own: extraction drops the router's patches
 source flow/lib.tcl
-load_stage 6_route
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/6_route.spef
+set source_stage $::env(ECO_FROM)
+load_stage $source_stage
+extract_corner_spefs $build_dir/$source_stage $corners

@@ -4,7 +4,7 @@ source flow/report.tcl
 load_stage 6_eco $corners
 set ::clock_tree_built 1
 read_flow_constraints
-source $platform_dir/setRC.tcl
+set_corner_rc
 
 # Placement and the supplies
 check_placement
@@ -18,12 +18,8 @@ write_def $build_dir/final.def
 save_stage final
 
 # Extracted timing, the one SPEF read for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/final.spef
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/final.spef
-}
+extract_corner_spefs $build_dir/final $corners
+read_corner_spefs $build_dir/final
 report_timing_summary route
 foreach corner $corners {
     report_corner_paths route $corner 5

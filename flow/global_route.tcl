@@ -4,7 +4,7 @@ source flow/report.tcl
 load_stage 4_cts $corners
 set ::clock_tree_built 1
 read_flow_constraints
-source $platform_dir/setRC.tcl
+set_corner_rc
 set_dont_use $synth(dont_use)
 
 # Layers
@@ -20,9 +20,9 @@ report_timing_summary grt_routed
 
 # Repair on the routes, rerouted in place
 global_route -start_incremental
-repair_design
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 0.03
+repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
+repair_timing -setup -skip_last_gasp -setup_margin $repair(setup_margin)
+repair_timing -hold -hold_margin $repair(hold_margin)
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_incremental_congestion.rpt

@@ -8,6 +8,7 @@ file mkdir $report_dir
 
 proc read_kit {{corners slow}} {
     global tech_lef cell_lef cell_lib macro_masters macro_lef macro_lib
+    set ::loaded_corners $corners
     read_lef $tech_lef
     read_lef $cell_lef
     foreach name $macro_masters { read_lef $macro_lef($name) }
@@ -33,6 +34,99 @@ proc save_stage {name} {
     global build_dir
     write_db $build_dir/$name.odb.partial
     file rename -force $build_dir/$name.odb.partial $build_dir/$name.odb
+}
+
+# Layer and wire RC for the placement and routing estimates: the kit flow's nominal values, with
+# each loaded corner's capacitance scaled by rc_scale. Via lines have no capacitance and stay.
+proc set_corner_rc {} {
+    global platform_dir rc_scale
+    set channel [open $platform_dir/setRC.tcl]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set scaled 0
+    foreach line $lines {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        set words [regexp -all -inline {\S+} $line]
+        if {[lindex $words 0] ni {set_layer_rc set_wire_rc}} { error "setRC.tcl: unexpected line: $line" }
+        set at [lsearch -exact $words -capacitance]
+        if {$at < 0} {
+            {*}$words
+            continue
+        }
+        set nominal [lindex $words [expr {$at + 1}]]
+        foreach corner $::loaded_corners {
+            set args [lreplace $words [expr {$at + 1}] [expr {$at + 1}] [expr {$nominal * $rc_scale($corner)}]]
+            if {[llength $::loaded_corners] > 1} { lappend args -corner $corner }
+            {*}$args
+        }
+        incr scaled
+    }
+    if {$scaled == 0} { error "setRC.tcl holds no capacitance" }
+}
+
+# Parasitics of the routed design: one nominal extraction, written as BASE.CORNER.spef for each
+# corner with its capacitance scaled by rc_scale in the SPEF's C_UNIT
+proc extract_corner_spefs {base corners} {
+    global platform_dir rc_scale
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+    write_spef $base.spef
+    foreach corner $corners {
+        scale_spef $base.spef $base.$corner.spef $rc_scale($corner)
+    }
+    file delete $base.spef
+}
+
+proc scale_spef {source target scale} {
+    set input [open $source]
+    set header {}
+    while {[gets $input line] >= 0} {
+        if {[string match {\*NAME_MAP*} $line] || [string match {\*D_NET*} $line]} break
+        lappend header $line
+    }
+    set units [lsearch -all -regexp $header {^\*C_UNIT }]
+    if {[llength $units] != 1 || ![regexp {^\*C_UNIT 1 PF$} [lindex $header $units]]} {
+        error "$source: expected one '*C_UNIT 1 PF' line in the header"
+    }
+    set header [lreplace $header $units $units "*C_UNIT $scale PF"]
+    set output [open $target.partial w]
+    puts $output [join $header "\n"]
+    puts $output $line
+    fcopy $input $output
+    close $input
+    close $output
+    file rename -force $target.partial $target
+}
+
+proc read_corner_spefs {base} {
+    foreach corner $::loaded_corners {
+        if {[llength $::loaded_corners] > 1} {
+            read_spef -corner $corner $base.$corner.spef
+        } else {
+            read_spef $base.$corner.spef
+        }
+    }
+}
+
+# Detailed route, then rounds of antenna repair on the routed wires, each followed by a new route of
+# what changed, until check_antennas is clean or the rounds are spent. Fill makes room for diodes.
+proc route_and_repair_antennas {stage} {
+    global repair report_dir
+    set fill {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+    set round 0
+    while {[set count [check_antennas -report_file $report_dir/${stage}_antennas.txt]] > 0} {
+        if {[incr round] > $repair(antenna_rounds)} break
+        puts "antenna round $round: $count nets"
+        remove_fillers
+        repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+        filler_placement $fill
+        check_placement
+        global_connect
+        detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
+    }
+    puts "$count nets break an antenna rule after $stage"
 }
 
 proc block {} {

@@ -30,11 +30,11 @@ proc live_nets {wrappers} {
 }
 
 # Channel between the pin edges of a pair. Every live net leaves through the channel's mouth on the
-# horizontal layers, so the height is one track for each net at the capacity that the global
-# router keeps on those layers, plus the two keep-outs.
+# horizontal layers, so the height is one track for each net, and a tenth more, at the capacity
+# that the global router keeps on those layers, plus the two keep-outs.
 proc channel_width {wrappers} {
     global macros routing row_height
-    set nets [expr {max([live_nets $wrappers], $macros(planned_channel_nets))}]
+    set nets [expr {max([live_nets $wrappers], $macros(planned_channel_nets)) * $macros(channel_margin)}]
     set free 0.0
     foreach layer $macros(channel_layers) {
         set free [expr {$free + 1.0 - [dict get $routing(adjustment) $layer]}]
@@ -43,8 +43,10 @@ proc channel_width {wrappers} {
     return [expr {ceil($width / $row_height - 1e-6) * $row_height}]
 }
 
-# Channels take no logic: anything placed there must also leave through the mouth. A soft blockage
-# covers the channel and the mouth, so that repair buffers may still land there.
+# A channel holds the logic at its pins (write registers, read data registers and the bank mux) and
+# the wires that leave through its mouth. A partial blockage over the channel and the mouth keeps
+# global placement to channel_density percent there, so that other logic stays out; place.tcl makes
+# it soft after global placement, so that legalisation and repair buffers are free there.
 proc block_channel {lower upper mouth} {
     global macros
     set bottom [[sram_of $lower] getBBox]
@@ -54,7 +56,7 @@ proc block_channel {lower upper mouth} {
     set depth [expr {int($macros(mouth_depth) * [[block] getDefUnits])}]
     if {$mouth eq "west"} { set x0 [expr {$x0 - $depth}] } else { set x1 [expr {$x1 + $depth}] }
     set blockage [odb::dbBlockage_create [block] $x0 [$bottom yMax] $x1 [$top yMin]]
-    $blockage setSoft
+    $blockage setMaxDensity $macros(channel_density)
 }
 
 set core [[block] getCoreArea]

@@ -2,7 +2,7 @@
 source flow/lib.tcl
 load_stage 2_floorplan
 read_flow_constraints
-source $platform_dir/setRC.tcl
+set_corner_rc
 set_dont_use $synth(dont_use)
 
 # Every endpoint constrained but the open scan pins
@@ -17,6 +17,17 @@ if {$place(timing_driven)} { lappend placement_args -timing_driven }
 if {$place(routability_driven)} { lappend placement_args -routability_driven }
 global_placement {*}$placement_args
 
+# The channels' partial blockages have steered global placement; legalisation and repair buffers
+# must be free there, and the legaliser ignores only soft blockages.
+set channels 0
+foreach blockage [[block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        $blockage setSoft
+        incr channels
+    }
+}
+if {$channels != 4} { error "expected 4 channel blockages, found $channels" }
+
 source flow/scan.tcl
 
 # Electrical repair and legal placement
@@ -24,7 +35,9 @@ estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 10 [get_lib_pins */[lindex $synth(tie_high) 0]/[lindex $synth(tie_high) 1]]
 repair_tie_fanout -separation 10 [get_lib_pins */[lindex $synth(tie_low) 0]/[lindex $synth(tie_low) 1]]
-detailed_placement
+# Global placement can leave a cell in the L's notch, over 500 sites from a free one in the north
+# arm (a message write data register did), so legalisation may move cells twice the default reach.
+detailed_placement -max_displacement {1000 200}
 check_placement -verbose
 
 # Supplies of the new cells

@@ -9,8 +9,7 @@ check_placement
 global_connect
 
 set_routing_layers -signal $routing(min_layer)-$routing(max_layer) -clock $routing(min_layer)-$routing(max_layer)
-detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $report_dir/route_antennas.txt
+route_and_repair_antennas route
 
 report_design route
 save_stage 6_route

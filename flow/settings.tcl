@@ -53,7 +53,11 @@ set macros(pair_gap) 20.16
 set macros(south_gap) 20.16
 set macros(south_offset) 150.24
 set macros(planned_channel_nets) 280
+# Spare tracks at a channel mouth: with none, a posterior mouth overflowed by one track
+set macros(channel_margin) 1.1
 set macros(mouth_depth) 20.0
+# Global placement density in a channel, in percent: its pin logic needs about a fifth of it
+set macros(channel_density) 30.0
 set macros(channel_layers) {Metal3 Metal5}
 set macros(channel_pitch) 0.42
 
@@ -97,3 +101,28 @@ set place(timing_driven) 1
 set place(routability_driven) 0
 set place(worst_paths) 10
 
+
+# Parasitics by corner
+# Extraction and the placement and routing estimates are nominal. The slow corner takes them with
+# 12% more wire capacitance (maximum RC) and the fast one with 12% less (minimum RC), as sign-off
+# does, so that the flow repairs against the same loads.
+set rc_scale(slow) 1.12
+set rc_scale(typ) 1.0
+set rc_scale(fast) 0.88
+
+# Repair
+# Margins on the routed estimates at global route, which detailed routing erodes: slew and
+# capacitance in percent of the limit, setup and hold in ns.
+set repair(slew_margin) 20
+set repair(cap_margin) 20
+set repair(setup_margin) 0.05
+set repair(hold_margin) 0.03
+# Rounds of antenna repair and rerouting after a detailed route
+set repair(antenna_rounds) 3
+
+# Supply feed points for the static IR drop
+# The chip's TopMetal2 straps run east to west over the block at this pitch between straps of one
+# net, VDD's first at the offset from the die's south edge and VSS's half a pitch above it. The
+# feed points are their crossings with the block's TopMetal1 straps of the same net.
+set feed(pitch) 151.2
+set feed(offset) 37.8

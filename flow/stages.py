@@ -11,8 +11,9 @@ stages = [
     ("place", "place", None, ["3_place"]),
     ("cts", "cts", "cts", ["4_cts"]),
     ("grt", "grt", "grt", ["5_grt"]),
-    ("route", "eco_routed", "route", ["6_route"]),
-    ("eco", "eco", "eco", ["6_extract", "6_eco"]),
+    ("route", "6_eco1_routed", "route", ["6_route"]),
+    ("eco1", "6_eco_routed", "6_eco1", ["6_eco1"]),
+    ("eco", "6_eco", "6_eco", ["6_eco"]),
     ("final", "route", "final", ["final"]),
 ]
 
@@ -67,8 +68,8 @@ for stage, timing, design, log_names in stages:
         figures.get("setup_wns_ns", "-"),
         figures.get("setup_tns_ns", "-"),
         figures.get("hold_wns_ns", "-"),
-        overflow(log) if stage in ("grt", "eco") else "-",
-        router_markers(log) if stage in ("route", "eco") else "-",
+        overflow(log) if stage in ("grt", "eco1", "eco") else "-",
+        router_markers(log) if stage in ("route", "eco1", "eco") else "-",
         sizes.get("cells", "-"),
         sizes.get("cell_area_um2", "-"),
         run_time(log_names),

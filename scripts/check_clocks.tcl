@@ -136,6 +136,16 @@ if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef
+    # The corner's wire capacitance, as the flow and sign-off take it: the SPEF's C_UNIT scaled
+    set channel [open $spef]
+    set text [read $channel]
+    close $channel
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $rc_scale($corner) PF" text] != 1} {
+        fail "$spef: no '*C_UNIT 1 PF' line to scale"
+    }
+    set channel [open $spef w]
+    puts -nonewline $channel $text
+    close $channel
     read_spef $spef
 } else {
     set parasitics "estimated from placement"

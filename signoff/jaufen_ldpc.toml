@@ -1,4 +1,4 @@
-include = ["signoff/jaufen_ldpc.limits.toml", "signoff/faults.toml"]
+include = ["signoff/jaufen_ldpc.limits.toml", "signoff/faults.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [vars]
@@ -62,3 +62,12 @@ reason = "held stable while the acknowledge is high; taken once the synchronized
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "IDLE and BUSY both get a zero-wait OKAY, and SEQ and NONSEQ are taken alike, so only htrans[1] is read"
+
+# Hand-off views, committed in views/ and written again by make views
+[[rebuilt]]
+committed = "views/jaufen_ldpc.lef"
+built = "build/flow/views/jaufen_ldpc.lef"
+
+[[rebuilt]]
+committed = "views/jaufen_ldpc.*.lib"
+built = "build/flow/views/jaufen_ldpc.*.lib"
