@@ -207,6 +207,22 @@ Found while building
        slew limit was missed after detailed routing although global route
        showed none.
      - medium
-     - ECO stage on the routed database; next, a repair margin at global
-       route.
-     - clock tree and routing record in runs
+     - ECO stage on the routed database, repair margins at global route,
+       and the channels' pin logic (write registers, bank mux, read data
+       registers) placed in the channels under a partial blockage.
+     - clock tree and routing record, second sign-off record in runs
+   * - B-4
+     - One message write data register drove both banks across a channel,
+       and one posterior control register four macros: 62 slew and 77
+       capacitance misses at the slow corner in the first sign-off run.
+     - high
+     - Enable, write, address and write data registered once for each macro
+       (RTL freeze commit).
+     - sign-off electrical check, second sign-off record in runs
+   * - B-5
+     - The flow timed both corners with nominal wire capacitance, while
+       sign-off scales it by 1.12 at the slow corner and 0.88 at the fast
+       one, so the flow read +0.137 ns where sign-off found -0.072 ns.
+     - medium
+     - The same scale in the flow's estimates, extraction and views.
+     - second sign-off record in runs

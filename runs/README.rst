@@ -90,6 +90,33 @@ violation count. Area is standard-cell area without the macros.
      - 0
      - 0
      - 1,098,763
+   * - :doc:`second-signoff`
+     - 412e6f3 RTL, b73ccec flow
+     - global route
+     - -0.033
+     - -0.04
+     - +0.029
+     - 0
+     -
+     - 1,111,848
+   * - :doc:`second-signoff`
+     - 412e6f3 RTL, b73ccec flow
+     - two ECO rounds, final database
+     - -0.043
+     - -0.04
+     - +0.049
+     - 0
+     - 0
+     - 1,115,401
+   * - :doc:`second-signoff`
+     - 412e6f3 RTL, b73ccec flow
+     - whole sign-off run, extracted
+     - -0.043
+     - -0.04
+     - +0.049
+     - 0
+     - 0
+     - 1,115,401
    * - :doc:`mutants-admission`
      - ec93707
      - mutation check
