@@ -108,8 +108,12 @@ def alice_oracle(alice_bits, schedule, params):
 
 # Edge arithmetic
 
-def group_update(posterior, pin, old, fixed, syndrome, offset):
-    """Read and write pass of one row group, edges along axis 0."""
+def group_update(posterior, pin, old, fixed, syndrome, offset, magnitude_fault=None):
+    """Read and write pass of one row group, edges along axis 0.
+
+    magnitude_fault, for fault studies only, maps (other - offset, new
+    magnitude) to the magnitude that is stored.
+    """
     v2c = np.where(fixed, np.where(posterior < 0, -63, 63),
                    np.clip(posterior - old, -63, 63))
 
@@ -125,6 +129,8 @@ def group_update(posterior, pin, old, fixed, syndrome, offset):
     edge = np.arange(v2c.shape[0]).reshape((-1,) + (1,) * (v2c.ndim - 1))
     other = np.where(edge == index, min2, min1)
     new_magnitude = np.clip(other - offset, 0, 7)
+    if magnitude_fault is not None:
+        new_magnitude = magnitude_fault(other - offset, new_magnitude)
     new_sign = parity ^ sign ^ syndrome
     new_message = np.where((new_sign == 1) & (new_magnitude > 0),
                            -new_magnitude, new_magnitude).astype(np.int16)

@@ -17,6 +17,8 @@ import decoder as model
 import ldpc_code
 from decoder import Params
 
+_group_update = model.group_update
+
 LANES = ldpc_code.LANES
 COLUMNS = ldpc_code.COLUMNS
 ROWS = ldpc_code.ROWS
@@ -260,34 +262,21 @@ def faulty_group_update(lane, bit=1, stuck=0):
     other - offset, as in the lane's mux tree, so a bit stuck at 0 turns 7
     into 5 when bit is 1, and a bit stuck at 1 shows only where other -
     offset >= 0. A magnitude that becomes 0 is stored with sign 0. With lane
-    None there is no fault, which checks this copy against the model.
+    None the model runs through the same path with no fault, which must give
+    its plain result.
     """
-    def update(posterior, pin, old, fixed, syndrome, offset):
-        v2c = np.where(fixed, np.where(posterior < 0, -63, 63),
-                       np.clip(posterior - old, -63, 63))
-        magnitude = np.abs(v2c)
-        sign = (v2c < 0).astype(np.uint8)
-        index = np.argmin(magnitude, axis=0)
-        ordered = np.sort(magnitude, axis=0)
-        min1 = ordered[0]
-        min2 = np.minimum(ordered[1], 63)
-        parity = np.bitwise_xor.reduce(sign, axis=0)
+    def fault(reduced, magnitude):
+        magnitude = magnitude.copy()
+        if stuck:
+            reached = reduced[:, lane] >= 0
+            magnitude[:, lane] = np.where(reached, magnitude[:, lane] | (1 << bit), magnitude[:, lane])
+        else:
+            magnitude[:, lane] &= 7 & ~(1 << bit)
+        return magnitude
 
-        edge = np.arange(v2c.shape[0]).reshape((-1,) + (1,) * (v2c.ndim - 1))
-        other = np.where(edge == index, min2, min1)
-        new_magnitude = np.clip(other - offset, 0, 7)
-        if lane is not None:
-            if stuck:
-                reached = (other[:, lane] - offset) >= 0
-                new_magnitude[:, lane] = np.where(reached, new_magnitude[:, lane] | (1 << bit),
-                                                  new_magnitude[:, lane])
-            else:
-                new_magnitude[:, lane] &= 7 & ~(1 << bit)
-        new_sign = parity ^ sign ^ syndrome
-        new_message = np.where((new_sign == 1) & (new_magnitude > 0),
-                               -new_magnitude, new_magnitude).astype(np.int16)
-        new_posterior = np.where(pin, v2c, np.clip(v2c + new_message, -64, 63))
-        return new_posterior.astype(np.int16), new_message
+    def update(posterior, pin, old, fixed, syndrome, offset):
+        return _group_update(posterior, pin, old, fixed, syndrome, offset,
+                             magnitude_fault=None if lane is None else fault)
     return update
 
 
@@ -449,7 +438,7 @@ def shows_lane_magnitude(blocks):
     require(max(r["rounds"] for r in trace) >= 2, "no position needs two reveal rounds")
     with lane_fault(None):
         copy = block.run()
-    require(copy == block.result, "the faulty lane's copy of the row-group arithmetic "
+    require(copy == block.result, "the row-group arithmetic's fault path "
             "differs from the model with no fault")
     lane = LANE_MAGNITUDE_LANE
     notes = []
