@@ -77,7 +77,7 @@ review, R2-n from the second).
      - R2
    * - ``workload``
      - Case ``workload`` (ten iterations, no reveal) at full rate on every link.
-     - Bit-exact output. Cycles between status words in the steady state, printed as ``FIGURE cycles_per_position`` and failed above 28,000.
+     - Bit-exact output. Cycles between status words in the steady state, printed as ``FIGURE cycles_per_position`` and failed above 28,000. The block again at four iterations: the cycles a row group, ``FIGURE row_group_cycles``, failed above 2d + 10 = 42, and the stall cycles beyond a row group every 40, ``FIGURE iteration_stall_cycles``, failed unless 0.
      - DR-4, DR-13
      -
    * - ``reveal``
@@ -143,9 +143,20 @@ finds the same for bit 1 stuck at 0 in each of the 32 lanes. With the mutant
 put into a copy of the RTL by hand, position 0 asks for a fourth round.
 
 The workload figure is the largest interval between the status words of
-consecutive positions over the steps whose window holds five positions
-(positions 2 to N-3), so the figure includes the output of each position.
-The mean over the same steps is printed beside it.
+consecutive positions 2 to N-3, so the figure includes the output of each
+position. The status word of position p follows step p+2, so these intervals
+cover steps 4 to N-1, of which steps 4 to N-3 hold a full window of five
+positions and give the largest interval. The mean over the same intervals is
+printed beside it.
+
+The row group figures come from the same intervals with the block decoded a
+second time at four iterations instead of ten, which the model shows gives the
+same words (it does at 3 to 10 iterations). The cycles saved are divided by
+the row groups that the six iterations left out, 60 an iteration in a full
+window and 48 and 36 in the last two steps. Only the iterations use the
+message store, so a stall that its two banks could add would grow with the
+iteration count and show in this quotient. The pins give the period between
+row group starts, not the latency of one row group.
 
 Checks seen to fail
 -------------------
@@ -193,6 +204,14 @@ the bench faults were planted in a copy of the bench.
        c2v magnitude stuck at 0 (the other ten runs pass on it)
      - reveal request not expected (round 4 of position 0), then position 0
        status with 4 rounds where 3 are expected
+   * - ``workload`` on a copy of the RTL whose sequencer waits one cycle
+       before a row group in the other message bank
+     - 80 stall cycles in the iterations of positions 2 to 5 (row group
+       figure 41, position figure 24,231, both within their limits)
+   * - ``workload`` on a copy of the RTL whose sequencer starts a row group
+       every 43 cycles
+     - 43 cycles a row group, over the budget of 42 (position figure
+       26,011, within its limit)
 
 Planted faults
 --------------
