@@ -21,7 +21,7 @@ SETTINGS := flow/settings.tcl
 SDC := constraints/jaufen_ldpc.func.sdc constraints/jaufen_ldpc.shift.sdc
 
 .PHONY: all synth floorplan place cts grt route eco final gds signoff stages pictures ci-flow check-floorplan early picture congestion clean FORCE \
-	bench mutants model lane-bench ci views
+	bench mutants model lane-bench ci views compare-views
 
 all: place
 
@@ -88,7 +88,7 @@ endef
 
 # Clock tree, early SRAM branch and repair at both corners
 CTS_INPUTS := $(BUILD)/3_place.odb $(BUILD)/macros.tcl $(SETTINGS) flow/lib.tcl flow/report.tcl flow/clock.tcl \
-	flow/sram_clock.tcl $(SDC)
+	flow/clock_branches.tcl $(SDC)
 
 $(BUILD)/cts.sha: $(CTS_INPUTS) FORCE
 	$(call stamp,$(CTS_INPUTS))
@@ -100,12 +100,15 @@ $(BUILD)/4_cts.odb: $(BUILD)/cts.sha | $(LOGS)
 cts: $(BUILD)/4_cts.odb
 
 # Global route, repair on the routes, antennas
-GRT_INPUTS := $(BUILD)/4_cts.odb $(BUILD)/macros.tcl $(SETTINGS) flow/lib.tcl flow/report.tcl flow/global_route.tcl $(SDC)
+GRT_INPUTS := $(BUILD)/4_cts.odb $(BUILD)/macros.tcl $(SETTINGS) flow/lib.tcl flow/report.tcl flow/global_route.tcl \
+	flow/clock_tune.tcl flow/clock_branches.tcl $(SDC)
 
 $(BUILD)/grt.sha: $(GRT_INPUTS) FORCE
 	$(call stamp,$(GRT_INPUTS))
 
+# The clock branches are tuned on a first global route, in a session before the repairs
 $(BUILD)/5_grt.odb: $(BUILD)/grt.sha | $(LOGS)
+	$(call run_stage,5_clock,flow/clock_tune.tcl)
 	$(call run_stage,5_grt,flow/global_route.tcl)
 	@cat $(BUILD)/reports/grt_timing.txt
 
@@ -174,18 +177,29 @@ stages:
 	$(PYTHON) flow/stages.py > $(BUILD)/reports/stages.txt
 	@cat $(BUILD)/reports/stages.txt
 
-pictures: $(BUILD)/final.def $(BUILD)/5_grt.odb
-	$${PYTHON_EXE:-python3} flow/picture.py $(BUILD)/final.def $(BUILD)/reports/final.png
-	QT_QPA_PLATFORM=offscreen openroad -gui -threads $(THREADS) flow/congestion_picture.tcl > $(LOGS)/congestion_picture.log 2>&1
+# Without -exit, a script error leaves the offscreen GUI waiting for input and make never returns.
+# The copies in doc/images get a 128-colour palette, which keeps each under about 1 MB.
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit -threads $(THREADS)
+PALETTE := convert +dither -colors 128
+
+pictures: $(BUILD)/final.odb $(BUILD)/5_grt.odb | $(LOGS)
+	$(PICTURE) flow/pictures.tcl > $(LOGS)/pictures.log 2>&1 || { tail -20 $(LOGS)/pictures.log; exit 1; }
+	$(PALETTE) $(BUILD)/reports/layout.png PNG8:doc/images/layout.png
+	$(PALETTE) $(BUILD)/reports/clock_tree.png PNG8:doc/images/clock_tree.png
+	$(PICTURE) flow/congestion_picture.tcl > $(LOGS)/congestion_picture.log 2>&1 || { tail -20 $(LOGS)/congestion_picture.log; exit 1; }
+	$(PALETTE) $(BUILD)/reports/grt_congestion.png PNG8:doc/images/congestion_grt.png
 
 # The whole sign-off run, then the project's own checks; any failure fails the target.
-# RECORD=1 renews runs/signoff.csv from this run.
+# RECORD=1 renews runs/signoff.csv from this run. The inner makes go through SUBMAKE, since a line
+# that names MAKE itself runs even under make -n.
+SUBMAKE = $(MAKE)
+
 signoff: gds
 	status=0; \
-	$(MAKE) power-sources || status=1; \
-	$(MAKE) views || status=1; \
+	$(SUBMAKE) power-sources || status=1; \
+	$(SUBMAKE) views || status=1; \
 	signoff run signoff/jaufen_ldpc.toml --out build/signoff/full -j $(THREADS) $(if $(RECORD),--record) || status=1; \
-	$(MAKE) -k scan-shift four-state-netlist check-layout || status=1; \
+	$(SUBMAKE) -k scan-shift four-state-netlist check-layout || status=1; \
 	exit $$status
 
 # Checks of the placed design
@@ -235,17 +249,28 @@ lane-bench: tb/cn_lane_tb.sv rtl/cn_lane.sv rtl/clock_gate.sv
 	$(LANE_BUILD)/obj/Vcn_lane_tb | tee $(LANE_BUILD)/lane.log
 	@grep -v '^- ' $(LANE_BUILD)/lane.log | tail -1 | grep -qx 'BENCH PASS'
 
-# Hand-off views: LEF, Liberty and SPEF a corner, netlist and SDC
+# Hand-off views: GDS, LEF, Liberty and SPEF a corner, netlists and SDC
 VIEWS := build/flow/views
 
-# Views are written from the database as it stands; make signoff builds it first.
+# Views are written from the database and GDS as they stand; make signoff builds them first.
 views:
-	@test -f build/flow/final.odb || { echo "views: no build/flow/final.odb; run make final first" >&2; exit 1; }
+	@for file in build/flow/final.odb build/flow/final.gds; do \
+		test -f $$file || { echo "views: no $$file; run make gds first" >&2; exit 1; }; \
+	done
 	@mkdir -p $(VIEWS)
 	for corner in slow typ fast; do \
 		VIEW_CORNER=$$corner openroad -no_init -exit -threads $(THREADS) flow/views.tcl > $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
 	done
+	cp build/flow/final.gds $(VIEWS)/jaufen_ldpc.gds
 	@ls $(VIEWS)
+
+# Liberty arcs of the views against the flat block's own timing, a session a corner
+compare-views:
+	@mkdir -p $(LOGS)
+	for corner in slow typ fast; do \
+		VIEW_CORNER=$$corner openroad -no_init -exit -threads $(THREADS) scripts/compare_views.tcl > $(LOGS)/compare_views.$$corner.log 2>&1 || { tail -5 $(LOGS)/compare_views.$$corner.log; exit 1; }; \
+		grep '^compare-views' $(LOGS)/compare_views.$$corner.log; \
+	done
 
 # The project's own checks of what signoff does not measure
 include scripts/checks.mk

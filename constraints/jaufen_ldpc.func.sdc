@@ -23,6 +23,11 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# Data transition
+# The kit's delay tables step from 1.263 ns to their last point at 2.507 ns, the Liberty limit, and
+# a transition beyond 1.263 ns is read off that coarse last interval. We keep every net inside it.
+set_max_transition 1.2 [current_design]
+
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

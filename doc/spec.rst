@@ -444,6 +444,26 @@ ns at the fast one, while address and write data have about 5 ns of setup to
 spare. The SRAM clock pins are therefore fed from their own short branch,
 about 1.2 ns ahead of the registers at the slow corner.
 
+The registers' own clock arrivals must stay within a skew of 0.6 ns at the
+slow corner, 0.45 ns at the typical and 0.3 ns at the fast one. The bound
+comes from the SRAM inputs. At the low end of the SRAM window (1.0 ns ahead of
+the registers' mean) the address and write data keep their 1.0 ns of hold only
+through the launching register's clock-to-output time, about 0.3 ns at the
+slow corner. A launching register that sits half the skew ahead of the mean
+must still meet that hold, so the skew is at most twice the clock-to-output
+time. The fast corner has about half the slow corner's delays, and the
+typical corner lies between. hclk, whose tree has about a hundred registers,
+keeps its skew under 0.1 ns at every corner. Registers in the message
+channels are clocked from the channel's own mouth, since a clock wire cannot
+cross an SRAM from north to south.
+
+Every data net keeps its transition under 1.2 ns in both modes. The cell
+library's delay tables step from 1.263 ns straight to their last point at
+2.507 ns, which is also its transition limit, so a slower edge would be timed
+from one coarse interval of the table. The SDC of each mode sets the limit,
+and the flow repairs to it after placement, after the clock tree, on the
+global routes and in the ECO rounds.
+
 Signals use Metal2 to Metal5. The grid has Metal1 rails, Metal5 horizontal
 straps that also cross the SRAMs' Metal4 supply pins, and TopMetal1 vertical
 straps, which are the block's supply pins. The block draws nothing on

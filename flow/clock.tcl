@@ -1,10 +1,12 @@
-# Clock tree stage: register tree, early SRAM branch, repair at the slow and fast corners
+# Clock tree stage: register tree, message strip leaves, early SRAM branch, repair at both corners
 source flow/lib.tcl
 source flow/report.tcl
 load_stage 3_place $corners
 read_flow_constraints
 set_corner_rc
 set_dont_use $synth(dont_use)
+
+source flow/clock_branches.tcl
 
 # SRAM clock pins leave the register tree
 # The SRAMs need about 1.0 ns of input hold at the slow corner, and their address and data have
@@ -17,19 +19,36 @@ foreach inst [[block] getInsts] {
     $pin disconnect
 }
 
-# Register tree
-# The kit's fanout limit of 8 binds the tree too, so leaves cluster by 8 at most.
-set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set max_fanout 8
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $tree_buffers -sink_clustering_enable \
-    -sink_clustering_size $max_fanout -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
+# Message strip registers leave it too
+# The tree builder spans its H-tree over the message column and puts branch buffers in the channels
+# and below the column, so that a branch crosses an SRAM, which the router can only pass round its
+# east end (no Metal4 over the SRAMs). The strips' registers get leaves of their own, fed from the
+# strip's mouth, and a hard blockage keeps the tree's buffers out of the column while it is built.
+set strip_sinks [strip_sinks]
+dict for {strip sinks} $strip_sinks {
+    foreach iterm $sinks { $iterm disconnect }
+    puts "[llength $sinks] registers in message $strip leave the register tree"
+}
+lassign [message_column] x0 y0 x1 y1
+set column_blockage [odb::dbBlockage_create [block] [microns_to_dbu $x0] [microns_to_dbu $y0] [microns_to_dbu $x1] [microns_to_dbu $y1]]
 
-# SRAM branch, measured on the propagated tree
-set sram_advance 1.2
-set sram_advance_range {1.0 1.5}
+# Register tree
+clock_tree_synthesis -root_buf $clock_tree(root_buffer) -buf_list $clock_tree(buffers) -sink_clustering_enable \
+    -sink_clustering_size $clock_tree(max_fanout) -macro_clustering_size $clock_tree(max_fanout) \
+    -macro_clustering_max_diameter $clock_tree(gate_cluster_diameter) -distance_between_buffers $clock_tree(buffer_distance) \
+    -apply_ndr none -repair_clock_nets
+odb::dbBlockage_destroy $column_blockage
+
+# Strip leaves and the SRAM branch, measured on the propagated tree
+dict for {strip sinks} $strip_sinks {
+    lassign [build_strip_leaves $strip $sinks] loads levels
+    puts "message $strip: [llength $sinks] registers under $levels levels of leaves"
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-source flow/sram_clock.tcl
+set branches [clock_branches]
+set stage_delays [dict map {name branch} $branches { expr {0.17} }]
+tune_branches $branches [dict keys $branches] 4 0.05 {} {estimate_parasitics -placement} $stage_delays
 detailed_placement
 
 # Fanout of every clock net
@@ -47,8 +66,8 @@ set splits 0
 foreach net [[block] getNets] {
     if {[$net getSigType] ne "CLOCK" && [$net getName] ni {clk hclk}} continue
     set loads [clock_loads $net]
-    if {[llength $loads] <= $max_fanout} continue
-    set groups [expr {int(ceil([llength $loads] / double($max_fanout)))}]
+    if {[llength $loads] <= $clock_tree(max_fanout)} continue
+    set groups [expr {int(ceil([llength $loads] / double($clock_tree(max_fanout))))}]
     set keyed [lmap iterm $loads { list {*}[[$iterm getInst] getLocation] $iterm }]
     set ordered [lmap item [lsort -integer -index 0 $keyed] { lindex $item 2 }]
     for {set part 0} {$part < $groups} {incr part} {
@@ -70,7 +89,7 @@ if {$splits} { detailed_placement }
 foreach net [[block] getNets] {
     if {[$net getSigType] ne "CLOCK" && [$net getName] ni {clk hclk}} continue
     set loads [llength [clock_loads $net]]
-    if {$loads > $max_fanout} { error "clock net [$net getName] drives $loads pins" }
+    if {$loads > $clock_tree(max_fanout)} { error "clock net [$net getName] drives $loads pins" }
 }
 
 # Constraints again, now against the built tree
@@ -79,13 +98,14 @@ read_flow_constraints
 estimate_parasitics -placement
 report_clock_arrivals cts_tree
 foreach {pin advance} [sram_advances slow] {
-    lassign $sram_advance_range low high
+    lassign $clock_tree(sram_advance_range) low high
     if {$advance < $low || $advance > $high} {
         error [format "%s clock is %.3f ns ahead of the registers, planned %.1f to %.1f ns" $pin $advance $low $high]
     }
 }
 
-# Timing repair with the tree in place, both corners
+# Repair with the tree in place, both corners
+repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
 repair_timing -setup -skip_last_gasp -setup_margin $repair(setup_margin)
 repair_timing -hold -hold_margin $repair(hold_margin)
 detailed_placement

@@ -21,6 +21,9 @@ if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && ![stri
     puts "no violation after routing, the routed database stands"
     report_timing_summary $target_stage
     report_design $target_stage
+    set channel [open $report_dir/${target_stage}_rerouted.txt w]
+    puts $channel "rerouted_nets 0"
+    close $channel
     file copy -force $build_dir/$source_stage.odb $build_dir/$target_stage.odb
     exit
 }
@@ -36,17 +39,15 @@ foreach net [[block] getNets] {
 }
 
 remove_fillers
-set_routing_layers -signal $routing(min_layer)-$routing(max_layer) -clock $routing(min_layer)-$routing(max_layer)
-foreach {layer adjustment} $routing(adjustment) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+set_global_routing_layers
 global_route -start_incremental
 # Routing the repaired nets again moves slack by up to 0.1 ns either way, so the ECO keeps a wider
-# setup margin than global route. A hold margin of 0.12 ns took 984 delay cells, three of them on
-# one setup path, so hold keeps a small one.
+# setup margin than global route, and a hold delay cell goes only where setup keeps that margin.
+set hold_before [hold_buffer_count]
 repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
-repair_timing -setup -skip_last_gasp -setup_margin 0.1
-repair_timing -hold -hold_margin 0.05
+repair_timing -setup -skip_last_gasp -setup_margin $repair(eco_setup_margin)
+repair_timing -hold -hold_margin $repair(eco_hold_margin) -setup_margin $repair(eco_setup_margin)
+puts "hold buffers $hold_before before the round, [hold_buffer_count] after"
 
 # Only new and resized cells move
 set locked {}
@@ -87,19 +88,15 @@ global_route -end_incremental -congestion_report_file $report_dir/${target_stage
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement
 
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $routing(fill_cells)
 check_placement
 global_connect
 
-# The router can stop on untouched pins next to new cells (DRT-1231, no access point) while it keeps
-# the old wires. Every signal net is then routed again along its guides.
-if {[catch {route_and_repair_antennas $target_stage} message]} {
-    puts "routing the touched nets stopped ($message); every signal net is routed again"
-    foreach net [[block] getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    route_and_repair_antennas $target_stage
-}
+set ::rerouted_nets [list [dict size $touched]]
+route_keeping_wires $target_stage 3
+set channel [open $report_dir/${target_stage}_rerouted.txt w]
+puts $channel "rerouted_nets [join $::rerouted_nets +]"
+close $channel
 
 report_design $target_stage
 save_stage $target_stage

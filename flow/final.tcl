@@ -25,4 +25,8 @@ foreach corner $corners {
     report_corner_paths route $corner 5
 }
 report_clock_arrivals route
+tee -quiet -variable electrical {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set channel [open $report_dir/route_electrical.txt w]
+puts $channel $electrical
+close $channel
 report_design final

@@ -1,22 +1,19 @@
 # Global route stage: zero overflow, repair on the routes at both corners, antennas
 source flow/lib.tcl
 source flow/report.tcl
-load_stage 4_cts $corners
+load_stage 5_clock $corners
 set ::clock_tree_built 1
 read_flow_constraints
 set_corner_rc
 set_dont_use $synth(dont_use)
 
-# Layers
-set_routing_layers -signal $routing(min_layer)-$routing(max_layer) -clock $routing(min_layer)-$routing(max_layer)
-foreach {layer adjustment} $routing(adjustment) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+set_global_routing_layers
 
 # Without -allow_congestion the router stops on any overflow
 global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_timing_summary grt_routed
+report_clock_arrivals grt_routed
 
 # Repair on the routes, rerouted in place
 global_route -start_incremental

@@ -112,8 +112,7 @@ proc read_corner_spefs {base} {
 # Detailed route, then rounds of antenna repair on the routed wires, each followed by a new route of
 # what changed, until check_antennas is clean or the rounds are spent. Fill makes room for diodes.
 proc route_and_repair_antennas {stage} {
-    global repair report_dir
-    set fill {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global repair report_dir routing
     detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
     set round 0
     while {[set count [check_antennas -report_file $report_dir/${stage}_antennas.txt]] > 0} {
@@ -121,12 +120,54 @@ proc route_and_repair_antennas {stage} {
         puts "antenna round $round: $count nets"
         remove_fillers
         repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-        filler_placement $fill
+        filler_placement $routing(fill_cells)
         check_placement
         global_connect
         detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter 64 -verbose 1
     }
     puts "$count nets break an antenna rule after $stage"
+}
+
+# Detailed route of a database that keeps most of its wires (an ECO). The router can stop on an
+# untouched pin next to a new cell (DRT-1231, no access point) while the old wires around it stay.
+# The wires of the nets on the named pins are then destroyed and the route is run again, and in a
+# later attempt those of every net on the named pins' cells. The other wires are never rerouted.
+proc route_keeping_wires {stage attempts} {
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {tee -variable log [list route_and_repair_antennas $stage]} message]} { return }
+        set pins {}
+        foreach {match pin} [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+)} $log] {
+            lappend pins [string map {\\ {}} $pin]
+        }
+        set pins [lsort -unique $pins]
+        if {![llength $pins] || $attempt >= $attempts} {
+            error "detailed route of $stage stopped after $attempt attempts: $message"
+        }
+        set nets {}
+        foreach name $pins {
+            set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+            if {$iterm eq "NULL"} { error "DRT-1231 names $name, which is no pin of the design" }
+            set terms [list $iterm]
+            if {$attempt > 1} { set terms [[$iterm getInst] getITerms] }
+            foreach term $terms {
+                set net [$term getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+            }
+        }
+        dict for {name net} $nets {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        puts "route attempt $attempt of $stage stopped on [llength $pins] pins without access: [dict size $nets] nets routed again"
+        lappend ::rerouted_nets [dict size $nets]
+    }
+}
+
+proc set_global_routing_layers {} {
+    global routing
+    set_routing_layers -signal $routing(min_layer)-$routing(max_layer) -clock $routing(min_layer)-$routing(max_layer)
+    foreach {layer adjustment} $routing(adjustment) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
 }
 
 proc block {} {

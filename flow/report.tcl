@@ -12,6 +12,7 @@ proc report_design {stage} {
     set channel [open $report_dir/${stage}_design.txt w]
     puts $channel "cells $cells"
     puts $channel [format "cell_area_um2 %.0f" $area]
+    puts $channel "hold_buffers [hold_buffer_count]"
     close $channel
 }
 
@@ -22,4 +23,13 @@ proc report_corner_paths {stage corner count} {
         report_checks -path_delay $side -corner $corner -group_path_count $count -sort_by_slack \
             -fields {slew cap fanout} > $report_dir/${stage}_${kind}_$corner.txt
     }
+}
+
+# Delay cells and buffers that hold repair inserted
+proc hold_buffer_count {} {
+    set count 0
+    foreach inst [[block] getInsts] {
+        if {[string match hold* [$inst getName]]} { incr count }
+    }
+    return $count
 }

@@ -3,8 +3,7 @@ source flow/lib.tcl
 source flow/report.tcl
 load_stage 5_grt
 
-# Plain fill only: decap cells break M1.b on IHP
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $routing(fill_cells)
 check_placement
 global_connect
 

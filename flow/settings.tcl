@@ -74,6 +74,8 @@ set tracks(y_pitch) 0.42
 set routing(min_layer) Metal2
 set routing(max_layer) Metal5
 set routing(adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Plain fill only: decap cells break M1.b on IHP
+set routing(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Power grid
 set pdn(rail_width) 0.44
@@ -94,6 +96,22 @@ set scan(port_buffer) sg13g2_buf_1
 set scan(enable) scan_en
 set scan(test_mode) test_mode
 set scan(strip_height) 30.0
+
+# Clock tree
+# The kit's fanout limit of 8 binds the tree too, so leaves cluster by 8 at most.
+set clock_tree(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_tree(root_buffer) sg13g2_buf_16
+set clock_tree(max_fanout) 8
+set clock_tree(buffer_distance) 100
+# Delay of one tree buffer stage at the slow corner, in ns
+set clock_tree(stage_delay) 0.12
+# Clock gates are clustered as tightly as registers, or a cluster's leaf wire spans the die
+set clock_tree(gate_cluster_diameter) 200
+# Skew of the registers' clock arrivals at each corner, in ns (specification, Floorplan and clocking)
+set clock_tree(skew_limit) {clk {slow 0.6 typ 0.45 fast 0.3} hclk {slow 0.1 typ 0.1 fast 0.1}}
+# SRAM clock pins lead the registers' mean at the slow corner
+set clock_tree(sram_advance) 1.2
+set clock_tree(sram_advance_range) {1.0 1.5}
 
 # Placement
 set place(density) 0.60
@@ -117,6 +135,11 @@ set repair(slew_margin) 20
 set repair(cap_margin) 20
 set repair(setup_margin) 0.05
 set repair(hold_margin) 0.03
+# ECO rounds on the extracted routes: the new routes of repaired nets move slack by up to 0.1 ns
+set repair(eco_setup_margin) 0.1
+set repair(eco_hold_margin) 0.05
+# Output edge at the slow corner beyond which a register takes its size-2 twin, in ns
+set repair(register_slew) 0.5
 # Rounds of antenna repair and rerouting after a detailed route
 set repair(antenna_rounds) 3
 

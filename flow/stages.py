@@ -6,15 +6,15 @@ build = "build/flow"
 reports = os.path.join(build, "reports")
 logs = os.path.join(build, "logs")
 
-# stage: timing report, design report, logs that hold its run time
+# stage: timing report, design report, clock report, logs that hold its run time
 stages = [
-    ("place", "place", None, ["3_place"]),
-    ("cts", "cts", "cts", ["4_cts"]),
-    ("grt", "grt", "grt", ["5_grt"]),
-    ("route", "6_eco1_routed", "route", ["6_route"]),
-    ("eco1", "6_eco_routed", "6_eco1", ["6_eco1"]),
-    ("eco", "6_eco", "6_eco", ["6_eco"]),
-    ("final", "route", "final", ["final"]),
+    ("place", "place", None, None, ["3_place"]),
+    ("cts", "cts", "cts", "cts", ["4_cts"]),
+    ("grt", "grt", "grt", "grt", ["5_clock", "5_grt"]),
+    ("route", "6_eco1_routed", "route", None, ["6_route"]),
+    ("eco1", "6_eco_routed", "6_eco1", None, ["6_eco1"]),
+    ("eco", "6_eco", "6_eco", None, ["6_eco"]),
+    ("final", "route", "final", "route", ["final"]),
 ]
 
 
@@ -47,6 +47,21 @@ def router_markers(log):
     return counts[-1] if counts else "-"
 
 
+def skew(path):
+    match = re.search(r"^clk\s+slow\s+registers\s+\d+\s+\S+\s+\S+\s+\S+\s+(\S+)", read_text(path), re.M)
+    return match.group(1) if match else "-"
+
+
+def violations(path):
+    text = read_text(path)
+    return str(text.count("VIOLATED")) if text else "-"
+
+
+def rerouted(stage):
+    pairs = read_pairs(os.path.join(reports, f"6_{stage}_rerouted.txt"))
+    return pairs.get("rerouted_nets", "-")
+
+
 def run_time(names):
     seconds = 0
     for name in names:
@@ -57,9 +72,10 @@ def run_time(names):
     return f"{seconds // 60}:{seconds % 60:02d}"
 
 
-columns = ["stage", "setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "overflow", "router_drc", "cells", "cell_area_um2", "run_time"]
+columns = ["stage", "setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "clk_skew_ns", "electrical", "overflow",
+           "router_drc", "rerouted", "hold_buffers", "cells", "cell_area_um2", "run_time"]
 print(" ".join(f"{name:>13}" for name in columns))
-for stage, timing, design, log_names in stages:
+for stage, timing, design, clocks, log_names in stages:
     figures = read_pairs(os.path.join(reports, f"{timing}_timing.txt"))
     sizes = read_pairs(os.path.join(reports, f"{design}_design.txt")) if design else {}
     log = "".join(read_text(os.path.join(logs, name + ".log")) for name in log_names)
@@ -68,8 +84,12 @@ for stage, timing, design, log_names in stages:
         figures.get("setup_wns_ns", "-"),
         figures.get("setup_tns_ns", "-"),
         figures.get("hold_wns_ns", "-"),
+        skew(os.path.join(reports, f"{clocks}_clocks.txt")) if clocks else "-",
+        violations(os.path.join(reports, f"{timing}_electrical.txt")),
         overflow(log) if stage in ("grt", "eco1", "eco") else "-",
         router_markers(log) if stage in ("route", "eco1", "eco") else "-",
+        rerouted(stage) if stage in ("eco1", "eco") else "-",
+        sizes.get("hold_buffers", "-"),
         sizes.get("cells", "-"),
         sizes.get("cell_area_um2", "-"),
         run_time(log_names),

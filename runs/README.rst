@@ -126,3 +126,30 @@ violation count. Area is standard-cell area without the macros.
      -
      -
      -
+   * - :doc:`operating-range`
+     - model at 864abb3 and model/operating_range.py
+     - reference model only
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`withdrawn-shape`
+     - 864abb3, copies in build/withdrawn
+     - macro list, netlist and GDS checks on planted copies
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`views-agreement`
+     - 412e6f3 RTL, b73ccec flow, views of the working tree after 864abb3
+     - hand-off views
+     -
+     -
+     -
+     -
+     -
+     -

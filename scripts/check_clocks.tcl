@@ -25,8 +25,9 @@ set block [ord::get_db_block]
 # Kit views of this corner only, for the cells and for each SRAM in the database
 set cell_views [dict create \
     slow $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    typ $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     fast $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
-set sram_corners [dict create slow slow_1p08V_125C fast fast_1p32V_m55C]
+set sram_corners [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C]
 if {![dict exists $cell_views $corner]} {
     puts "FAIL unknown corner $corner"
     exit 1
@@ -245,6 +246,12 @@ foreach clock $clocks {
         set low [tcl::mathfunc::min {*}$times]
         set high [tcl::mathfunc::max {*}$times]
         puts $report [format "%-5s %-10s %6d %9.3f %9.3f %9.3f %9.3f" $clock $label [llength $times] $low [mean $times] $high [expr {$high - $low}]]
+    }
+    set skew [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]
+    if {![dict exists $clock_tree(skew_limit) $clock $corner]} {
+        fail "flow/settings.tcl gives no skew limit for $clock at $corner"
+    } elseif {$skew > [dict get $clock_tree(skew_limit) $clock $corner]} {
+        fail [format "%s: register skew %.3f ns at %s, limit %.3f ns" $clock $skew $corner [dict get $clock_tree(skew_limit) $clock $corner]]
     }
 }
 

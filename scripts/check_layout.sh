@@ -71,7 +71,7 @@ grep -lE 'set_max_transition.*-clock_path' constraints/*.sdc > $out/slew_limits.
 for sdc in $( (echo constraints/jaufen_ldpc.func.sdc; cat $out/slew_limits.txt) | sort -u); do
     mode=$(basename $sdc .sdc)
     mode=${mode##*.}
-    for corner in slow fast; do
+    for corner in slow typ fast; do
         run_step clocks_${mode}_$corner env CHECK_ODB="$database" CHECK_CORNER=$corner CHECK_SDC=$sdc \
             CHECK_REPORT=$out/clocks_${mode}_$corner.txt openroad -no_init -exit -threads $threads scripts/check_clocks.tcl
     done
