@@ -93,7 +93,9 @@ check_placement
 global_connect
 
 set ::rerouted_nets [list [dict size $touched]]
-route_keeping_wires $target_stage 3
+# Each stop on a pin without access costs about three minutes, and the stops seen so far named a
+# different scan pin each time
+route_keeping_wires $target_stage 8
 set channel [open $report_dir/${target_stage}_rerouted.txt w]
 puts $channel "rerouted_nets [join $::rerouted_nets +]"
 close $channel
