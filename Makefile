@@ -127,16 +127,31 @@ route: $(BUILD)/6_route.odb
 
 # Repair of what routing left, on the routed database
 ECO_INPUTS := $(BUILD)/6_route.odb $(BUILD)/macros.tcl $(SETTINGS) flow/lib.tcl flow/report.tcl flow/extract.tcl \
-	flow/eco.tcl $(SDC)
+	flow/eco.tcl flow/eco_route.tcl $(SDC)
 
 $(BUILD)/eco.sha: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS))
 
-# Two rounds: the second repairs what routing the first round's changes left
+# Two rounds: the second repairs what routing the first round's changes left. A round's route
+# runs again, up to eight times, while it stops on pins without access (flow/eco_route.tcl).
+ECO_ROUTE_ATTEMPTS := 1 2 3 4 5 6 7 8
+
 define eco_round
 	@start=$$(date +%s); export ECO_FROM=$(1) ECO_TO=$(2); \
+	rm -f $(BUILD)/$(2).unrouted.odb $(BUILD)/$(2).blocked_pins $(LOGS)/$(2)_route*.log; \
 	$(OPENROAD) flow/extract.tcl > $(LOGS)/$(2)_extract.log 2>&1 || { tail -20 $(LOGS)/$(2)_extract.log; exit 1; }; \
 	$(OPENROAD) flow/eco.tcl > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }; \
+	if [ -f $(BUILD)/$(2).unrouted.odb ]; then \
+		for attempt in $(ECO_ROUTE_ATTEMPTS); do \
+			status=0; \
+			$(OPENROAD) flow/eco_route.tcl > $(LOGS)/$(2)_route$$attempt.log 2>&1 || status=$$?; \
+			[ $$status -eq 0 ] && break; \
+			if [ $$status -ne 3 ] || [ $$attempt = $(lastword $(ECO_ROUTE_ATTEMPTS)) ]; then \
+				tail -20 $(LOGS)/$(2)_route$$attempt.log; exit 1; \
+			fi; \
+		done; \
+		rm -f $(BUILD)/$(2).unrouted.odb; \
+	fi; \
 	echo $$(( $$(date +%s) - start )) > $(LOGS)/$(2).seconds
 endef
 

@@ -92,13 +92,8 @@ filler_placement $routing(fill_cells)
 check_placement
 global_connect
 
-set ::rerouted_nets [list [dict size $touched]]
-# Each stop on a pin without access costs about three minutes, and the stops seen so far named a
-# different scan pin each time
-route_keeping_wires $target_stage 8
+# The route runs in sessions of its own (flow/eco_route.tcl) from the database saved here
 set channel [open $report_dir/${target_stage}_rerouted.txt w]
-puts $channel "rerouted_nets [join $::rerouted_nets +]"
+puts $channel "rerouted_nets [dict size $touched]"
 close $channel
-
-report_design $target_stage
-save_stage $target_stage
+write_db $build_dir/${target_stage}.unrouted.odb

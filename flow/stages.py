@@ -1,4 +1,5 @@
 """Stage table of the flow, from the reports and logs in build/flow."""
+import glob
 import os
 import re
 
@@ -79,6 +80,10 @@ for stage, timing, design, clocks, log_names in stages:
     figures = read_pairs(os.path.join(reports, f"{timing}_timing.txt"))
     sizes = read_pairs(os.path.join(reports, f"{design}_design.txt")) if design else {}
     log = "".join(read_text(os.path.join(logs, name + ".log")) for name in log_names)
+    # An ECO round's route runs in attempts of its own, the last of which holds the final count
+    attempts = sorted(glob.glob(os.path.join(logs, f"{log_names[0]}_route*.log")))
+    if attempts:
+        log += read_text(attempts[-1])
     row = [
         stage,
         figures.get("setup_wns_ns", "-"),
