@@ -32,15 +32,15 @@ puts "[llength $blocked] pins named by earlier attempts, [dict size $nets] more 
 
 set_routing_layers -signal $routing(min_layer)-$routing(max_layer) -clock $routing(min_layer)-$routing(max_layer)
 if {[catch {tee -variable log [list route_and_repair_antennas $target_stage]} message]} {
-    set pins {}
+    set stopped {}
     foreach {match pin} [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+)} $log] {
-        lappend pins [string map {\\ {}} $pin]
+        lappend stopped [string map {\\ {}} $pin]
     }
-    if {![llength $pins]} { error "detailed route of $target_stage stopped: $message" }
+    if {![llength $stopped]} { error "detailed route of $target_stage stopped: $message" }
     set channel [open $blocked_file a]
-    puts $channel [join [lsort -unique $pins] "\n"]
+    puts $channel [join [lsort -unique $stopped] "\n"]
     close $channel
-    puts "the route stopped on [llength $pins] pins without access: [join $pins {, }]"
+    puts "the route stopped on [llength $stopped] pins without access: [join $stopped {, }]"
     exit 3
 }
 
