@@ -84,10 +84,10 @@ dict for {name net} $touched {
 puts "[dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/${target_stage}_congestion.rpt
 
-# Antennas on the new guides, then routing, fill and antennas on the routed wires
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-check_placement
-
+# Fill, then routing and antennas on the routed wires
+# repair_antennas on a database that still holds its detailed wires works from those wires
+# (GRT-0121) and left the router over 10,000 violations on about 2,000 untouched nets, against
+# 1,333 without it; antennas are repaired after the route instead.
 filler_placement $routing(fill_cells)
 check_placement
 global_connect
