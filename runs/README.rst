@@ -3,8 +3,12 @@ Runs
 
 One row for each run that decided something. Timing is at the slow corner
 (1.08 V, 125 C) with the functional SDC, 5% derates and uncertainty, and ideal
-clocks before the tree. Overflow is global-route overflow, DRC the router's
-violation count. Area is standard-cell area without the macros.
+clocks before the tree. Skew is the spread of clk's register arrivals at the
+slow corner, clock slew misses are sign-off's clock pins over 150 ps at the
+typical corner, slew and capacitance misses are pins over their Liberty or SDC
+limit, and hold buffers are the cells that hold repair inserted. Overflow is
+global-route overflow, DRC the router's violation count. Area is
+standard-cell area without the macros.
 
 .. list-table::
    :header-rows: 1
@@ -15,12 +19,20 @@ violation count. Area is standard-cell area without the macros.
      - WNS (ns)
      - TNS (ns)
      - hold WNS (ns)
+     - clk skew (ns)
+     - clock slew misses
+     - slew / cap misses
+     - hold buffers
      - overflow
      - DRC
      - cell area (um2)
    * - :doc:`first-synthesis`
      - working tree after 1e6b1d1
      - synthesis
+     -
+     -
+     -
+     -
      -
      -
      -
@@ -33,12 +45,20 @@ violation count. Area is standard-cell area without the macros.
      - -0.599
      - -22.6
      - -0.737
+     -
+     -
+     -
+     -
      - 5,032
      - not routed
      - 831,958
    * - :doc:`verdict-study`
      - model at 1cb847d
      - reference model only
+     -
+     -
+     -
+     -
      -
      -
      -
@@ -53,6 +73,10 @@ violation count. Area is standard-cell area without the macros.
      - +0.031
      -
      -
+     -
+     -
+     -
+     -
      - 1,089,921
    * - :doc:`clock-and-route`
      - f86e52b netlist, e02746f flow
@@ -60,6 +84,10 @@ violation count. Area is standard-cell area without the macros.
      - +0.036
      - 0.000
      - +0.032
+     -
+     -
+     -
+     -
      - 0
      -
      - 1,097,792
@@ -69,6 +97,10 @@ violation count. Area is standard-cell area without the macros.
      - -0.939
      -
      - -0.150
+     -
+     -
+     -
+     -
      - 0
      - 0
      -
@@ -78,6 +110,10 @@ violation count. Area is standard-cell area without the macros.
      - +0.137
      - 0.000
      - +0.029
+     -
+     -
+     -
+     -
      - 0
      - 0
      - 1,098,763
@@ -87,6 +123,10 @@ violation count. Area is standard-cell area without the macros.
      - -0.072
      - -0.21
      - +0.029
+     -
+     -
+     -
+     -
      - 0
      - 0
      - 1,098,763
@@ -96,6 +136,10 @@ violation count. Area is standard-cell area without the macros.
      - -0.033
      - -0.04
      - +0.029
+     - 1.21
+     -
+     -
+     - not counted
      - 0
      -
      - 1,111,848
@@ -105,6 +149,10 @@ violation count. Area is standard-cell area without the macros.
      - -0.043
      - -0.04
      - +0.049
+     -
+     -
+     -
+     -
      - 0
      - 0
      - 1,115,401
@@ -114,12 +162,20 @@ violation count. Area is standard-cell area without the macros.
      - -0.043
      - -0.04
      - +0.049
+     - 1.26
+     - 4
+     - 4 / 3
+     - 481
      - 0
      - 0
      - 1,115,401
    * - :doc:`mutants-admission`
      - ec93707
      - mutation check
+     -
+     -
+     -
+     -
      -
      -
      -
@@ -135,9 +191,17 @@ violation count. Area is standard-cell area without the macros.
      -
      -
      -
+     -
+     -
+     -
+     -
    * - :doc:`withdrawn-shape`
      - 864abb3, copies in build/withdrawn
      - macro list, netlist and GDS checks on planted copies
+     -
+     -
+     -
+     -
      -
      -
      -
@@ -153,3 +217,59 @@ violation count. Area is standard-cell area without the macros.
      -
      -
      -
+     -
+     -
+     -
+     -
+   * - :doc:`closure` run 1
+     - 412e6f3 RTL, flow before fc50da8
+     - clock tree (global route stopped, EST-0104)
+     - -0.115
+     - -32.65
+     - +0.032
+     - 0.42 (estimate)
+     -
+     -
+     - 214
+     -
+     -
+     - 1,116,066
+   * - :doc:`closure` run 2
+     - 412e6f3 RTL, flow before fc50da8
+     - global route
+     - -0.168
+     - -0.48
+     - +0.028
+     - 0.68
+     -
+     -
+     - 303
+     - 0
+     -
+     - 1,121,120
+   * - :doc:`closure` run 3
+     - 412e6f3 RTL, stage scripts by hand
+     - global route
+     - +0.012
+     - 0.000
+     - +0.033
+     - 0.67
+     -
+     -
+     - 297
+     - 0
+     -
+     - 1,121,372
+   * - :doc:`closure` run 4
+     - 412e6f3 RTL, fc50da8 flow
+     - global route
+     - +0.049
+     - 0.000
+     - +0.032
+     - 0.43
+     -
+     -
+     - 216
+     - 0
+     -
+     - 1,120,272

@@ -1,0 +1,167 @@
+Closure pass: clock tree, slew limit, ECO routing
+=================================================
+
+The second sign-off pass left clock slew, setup, slew and capacitance open
+and the own clock check failing, and the register tree of clk spread over
+1.26 ns at the slow corner once extracted, against 0.69 ns estimated at the
+clock stage. This pass finds the cause of that spread in the tree's
+structure, fixes it there, sets a data transition limit, and makes the ECO
+keep its wires. The RTL is the frozen one (412e6f3) throughout.
+
+Diagnosis of the second pass's tree
+-----------------------------------
+
+Read from the second pass's final database with its extracted slow SPEF
+(flow b73ccec), each register's clock arrival midway between early and late:
+
+==============================================  =====  ========  ========
+registers                                       count  mean ns   max ns
+==============================================  =====  ========  ========
+in the two message channels                     247    3.30      3.83
+the rest, west of x = 1,100 um and north of     ~4000  up to     3.65
+y = 700 um (lanes, shifters, control)                  3.3
+everywhere else                                 4,910  2.76      3.11
+==============================================  =====  ========  ========
+
+The clock path of a late lane register (``forward_shifter.out_data[143]``,
+3.71 ns) runs from the root at (1,259, 1,153) west to (551, 1,047), then
+north to (551, 1,512), which lies in the lower message channel, back south
+to (513, 1,293) under the SRAM, north again to (444, 1,512) and south to
+(421, 1,293) before it reaches its leaf at (600, 979). The tree builder's
+H-tree spans the bounding box of all sinks, whose north-west quarter is the
+message column, and the builder moved branch buffers that fell on an SRAM to
+the nearest free rows, which are the channels and the row under the column.
+Each hop between them crosses an SRAM from north to south, which no signal
+layer can do over the macro (the SRAMs block Metal1 to Metal4, and Metal5 runs
+east to west), so the router takes each such wire round the column's east end,
+about 600 um further than the builder's estimate. The channel registers had
+the same fault at their leaves: ``message_read_q[24]`` sat at (523, 1,539) in
+the channel, and its leaf buffer at (541, 1,266) under the SRAM, so that its
+leaf net went round the column too (284 ps of clock slew at the typical
+corner).
+
+Two smaller causes added to it. The clock gates were clustered in groups of
+four with a cluster diameter of 1,569 um (the builder's default for
+macro-like sinks), and on the extracted routes the gated lane entries
+arrived 0.27 ns after the free registers. And the placement estimate takes
+every clock wire at one nominal RC, while the long SRAM feeds run on Metal4
+and Metal5: the south SRAM feed's five stages took 0.31, 0.20, 0.19, 0.19 and
+0.17 ns estimated against 0.23, 0.16, 0.14, 0.15 and 0.14 ns extracted,
+which is why the two 512x32 SRAMs ended 1.65 ns ahead of the registers
+instead of the 1.37 ns set at the clock stage.
+
+Fixes
+-----
+
+* The message strips' registers leave the register tree before it is built.
+  Each strip gets leaves of its own, buffers of at most eight registers in
+  order along the strip and one level above them, fed from a driver at the
+  strip's east mouth, and the feed is tuned like the SRAM branch so that the
+  strip arrives at the registers' mean.
+* While the tree is built, a hard placement blockage covers the message
+  column, so that no tree buffer lands in it.
+* Clock gates cluster by eight within 200 um.
+* A session after the clock stage routes globally and tunes on those routes:
+  it delays the free registers' tree by buffers at its root until it meets
+  the gated registers (two buffers), then feeds again every SRAM or strip
+  branch that misses its target by more than 0.1 ns. It runs apart from the
+  global-route stage because the resizer refuses to repair after such edits
+  in the same session (run 1 below).
+* Registers whose output edge is slower than 0.5 ns on those routes take
+  their size-2 twin (166 registers), because setup repair sizes gates but
+  never the registers (run 2 below).
+* The SDC sets a data transition limit of 1.2 ns in both modes
+  (specification, Floorplan and clocking), and the flow repairs to it after
+  placement, after the tree, on the global routes and in each ECO round.
+* The skew limits of the specification (clk 0.6, 0.45 and 0.3 ns at the
+  slow, typical and fast corners, hclk 0.1 ns) are held by the own clock
+  check, which now also runs at the typical corner.
+
+Runs
+----
+
+All runs use RTL 412e6f3. Figures are at the slow corner after the stage's
+repairs, skew is that of clk's registers, and SRAM lead is the registers'
+mean less each SRAM clock arrival.
+
+Run 1 (``make grt``, flow as in fc50da8 but with the branch tuning inside the
+global-route stage). The clock stage gave a register spread of 0.42 ns on
+its estimate (0.67 ns in the second pass), and the first global route 0.62
+ns. The stage then stopped on its first repair after the branch tuning::
+
+    [ERROR EST-0104] inconsistent parasitics state
+    Error: global_route.tcl, 61 EST-0104
+
+Edits made outside the resizer's own incremental update leave its parasitics
+marked invalid, and a full estimate does not clear the mark. The tuning went
+into a session of its own, which saves the database for the global-route
+stage.
+
+Run 2 (``make grt``, the same with that split). Global route without
+overflow, setup -0.168 ns on four endpoints, all from
+``message_read_q[94]`` to ``g_lane[23].lane_unit.min2``. The path launched at
+2.92 ns and its size-1 read data register drove 130 fF out of the channel
+with a 0.85 ns edge (0.91 ns from clock to output); repair had buffered the
+net but left the register. Skew 0.68 ns.
+
+Run 3 (the stage scripts by hand on run 2's clock database, with the
+register sizing). 166 registers upsized; setup +0.012 ns, hold +0.032 ns,
+skew 0.67 ns. The arrivals on the routes fell in two groups: 4,281 gated
+registers at a mean of 2.88 ns and 4,710 free ones at 2.61 ns.
+
+Run 4 (as run 3, with the gated and free trees balanced, which is the flow
+of fc50da8). Two buffers at the free tree's root moved its mean from 2.650
+to 2.838 ns against 2.821 ns for the gated registers.
+
+=========================  =======  =======  =======  =======
+global route, slow corner  run 2    run 3    run 4    second
+                                                      pass
+=========================  =======  =======  =======  =======
+setup WNS (ns)             -0.168   +0.012   +0.049   -0.033
+setup TNS (ns)             -0.479   0        0        -0.040
+hold WNS (ns)              +0.028   +0.033   +0.032   +0.029
+clk skew, slow (ns)        0.68     0.67     0.43     1.21
+clk skew, fast (ns)        0.24     0.24     0.25     0.86
+SRAM lead, slow (ns)       1.13 to  1.15 to  1.17 to  1.30 to
+                           1.30     1.29     1.30     1.60
+overflow                   0        0        0        0
+hold buffers               303      297      216      not
+                                                      counted
+cell area (um2)            1,121,120 1,121,372 1,120,272 1,111,848
+=========================  =======  =======  =======  =======
+
+ECO routing
+-----------
+
+Both ECO rounds of the second pass stopped on DRT-1231 (a pin without access
+point) and fell back to routing every signal net again. The new ECO keeps
+the wires of every net that its repair leaves alone, saves the repaired
+database unrouted, and routes it in sessions of their own
+(``flow/eco_route.tcl``). A session that stops on DRT-1231 records the named
+pins and exits 3, and the next one destroys the wires of the nets on all
+pins named so far and starts again from the saved database, at most eight
+times. A retry in the same session had started from the stopped route's
+half-written wires: 18,703 violations after its first iteration and 29,041
+after its second, where a full route of the block starts at 15,622.
+
+On a trial round (run 3's routed database, 59 hold buffers, 252 nets to
+route again) the separate sessions still stopped, each on another scan pin
+(``g_message_port[2].write_data[62]/SCD``, then
+``g_lane[25].lane_unit.g_entry[6].stored[7]/SCD``), and the third went on
+with about 10,300 violations that did not fall. One router iteration on the
+saved database, with the router's report read by violation, gave the cause::
+
+    2,900  Short          Metal2        on 2,185 nets, spread over the block
+    1,856  Metal Spacing  Metal2
+    1,031  Short          Metal3
+      ...
+    10,291 in all
+
+The same iteration on the routed database as saved by the route stage, with
+nothing changed, gave 0. The ECO ran ``repair_antennas`` on the new guides
+while the database still held its detailed wires, which the tool warns about
+(GRT-0121, only one iteration with detailed routing as the source), and that
+disturbed the wires of about 2,000 nets that the repair never touched.
+Without it the first iteration ended with 1,333 violations and the second
+with 106, and there was no stop. Antennas are now repaired only on the
+routed wires, after the route, as the route stage does.
