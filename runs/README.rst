@@ -273,3 +273,29 @@ standard-cell area without the macros.
      - 0
      -
      - 1,120,272
+   * - :doc:`closure`, closing run
+     - 412e6f3 RTL, fc50da8 flow to route, f12c0a5 ECO
+     - two ECO rounds, final database
+     - +0.660
+     - 0.000
+     - +0.052
+     - 0.41
+     -
+     - 29 / 0 (flow's report)
+     - 228
+     - 0
+     - 0
+     - 1,121,076
+   * - :doc:`closure`, closing run
+     - 412e6f3 RTL, sign-off at a57b7a1
+     - whole sign-off run, extracted
+     - +0.648
+     - 0.000
+     - +0.054
+     - 0.41
+     - 0
+     - 29 / 0
+     - 228
+     - 0
+     - 0
+     - 1,121,080

@@ -165,3 +165,93 @@ disturbed the wires of about 2,000 nets that the repair never touched.
 Without it the first iteration ended with 1,333 violations and the second
 with 106, and there was no stop. Antennas are now repaired only on the
 routed wires, after the route, as the route stage does.
+
+Closing run
+-----------
+
+The closing run was made in a clean clone with an empty build folder. Its
+flow stages from synthesis to detailed route ran at commit fc50da8 (its
+global route repeated run 4 to the last figure, so the flow repeats exactly
+at eight threads). Its first ECO round then stopped: the clone had been
+brought to c917ecd while make ran, and make kept the Makefile it had started
+with, whose ECO recipe did not know the new route sessions. After the ECO
+fixes above (f12c0a5) make rebuilt from the ECO stage on, since no input of
+an earlier stage had changed. The views were committed from that build
+(a57b7a1) before ``make signoff RECORD=1`` ran on it at a57b7a1.
+
+Stage table of the closing build (``make stages``, slow corner; electrical
+counts the pins over a limit in the flow's own report)::
+
+    stage  setup_wns  setup_tns  hold_wns  clk_skew  electrical  overflow  router_drc  rerouted  hold_buffers  cells   cell_area_um2  run_time
+    place     0.151      0.000    -0.641         -           -         -           -         -             -      -              -         -
+    cts      -0.115    -32.650     0.032     0.420           -         -           -         -           214  57656        1116066      3:54
+    grt       0.049      0.000     0.032     0.426           -         0           -         -           216  57995        1120272      7:17
+    route     0.645      0.000     0.026         -          88         -           0         -           216  58014        1120376     19:51
+    eco1      0.662      0.000     0.052         -          38         -           0     146+0           228  58052        1120953     10:57
+    eco           -          -         -         -           -         -           0      36+0           228  58068        1121076     10:31
+    final     0.660      0.000     0.052     0.408          29         -           -         -           228  58068        1121076      1:53
+
+The clock stage's setup figure is the reset recovery group before repair on
+the routes (rst_n with its quarter-period input delay). Each ECO round routed
+its touched nets in one attempt (146 and 36 nets) and came out with no router
+marker and no antenna. Hold repair, guarded by the ECO's setup margin, added
+12 delay cells in the first round and none in the second (228 in all,
+against 481 in the second pass).
+
+Clocks of the final database, extracted (``make check-layout``, own check)::
+
+    corner  clk registers: min / mean / max / skew (ns)   hclk skew   SRAM lead over the registers' mean
+    slow    2.587 / 2.785 / 2.995 / 0.408                 0.011       1.144 to 1.276 ns
+    typ     1.663 / 1.774 / 1.880 / 0.217                 0.012       0.732 to 0.798 ns
+    fast    1.132 / 1.220 / 1.289 / 0.157                 0.012       0.507 to 0.552 ns
+
+Worst setup path at the slow corner (flow's report of the final database,
+build/flow/reports/route_setup_slow.txt)::
+
+    Startpoint: message_read_q[82]$_DFF_P_ (clk, network delay 2.84)
+    Endpoint: g_lane[20].lane_unit.min2[5]$_DFFE_PN1P_ (clk, network delay 2.62)
+         2    0.20    0.66    0.81    3.65 ^ message_read_q[82]$_DFF_P_/Q (sg13g2_sdfrbpq_2)
+         1    0.21    0.34    0.67    4.32 ^ place24655/X (sg13g2_buf_4)
+      ... 24 gates through the lane's minimum search ...
+                                     10.06   data arrival time
+                                     10.72   data required time
+                                      0.66   slack (MET)
+
+Worst hold path at the fast corner (route_hold_fast.txt)::
+
+    Startpoint: syn_in_data[27] (input port clocked by clk)
+    Endpoint: link.input_word[27]$_DFFE_PP_
+         1    0.03    0.07    0.08    1.22 v input8375/X (sg13g2_buf_1)
+         1    0.00    0.02    0.09    1.31 v _67693_/X (sg13g2_mux2_1)
+                                      1.31   data arrival time
+                                      1.25   data required time
+                                      0.05   slack (MET)
+
+Sign-off of the closing run (``make signoff RECORD=1`` at a57b7a1, about 50 minutes
+at eight jobs) ended::
+
+    SIGNOFF OPEN jaufen_ldpc (not signed off): 30 passed; open: electrical; not applicable: frozen, levels, record
+
+Setup +0.648 ns and hold +0.054 ns over both modes and all three corners,
+every clock pin within 150 ps, DRC 3 of 3, LVS 11 of 11, antennas and router
+markers none, IR drop 0.160% (VDD, 1.91 mV) at the chip's crossings, 113.1 mW
+on the workload, gatesim 22 of 22, faults 15 of 15, mutants and coverage as
+before (lines 97.4%, branches 97.3%), and the views rebuilt 4 of 4. The
+electrical check found 29 slew misses at the slow corner, 2 at the typical
+and 1 at the fast, worst ``u_message_hi_0.macro/A_MEN`` at 1.64 ns against
+0.595 ns; they stand in signoff/pending. The project's own checks that
+``make signoff`` runs after it passed: scan shift through all 16 chains, the
+four-state reset simulation of the final netlist (0 unknown values), and the
+layout checks, including the clock check's skew limits at every corner and
+the SRAM lead of 1.14 to 1.28 ns at the slow corner.
+
+The electrical misses sit where the message column's nets leave their
+channels. ``u_message_hi_0.macro/A_MEN`` is driven by a size-1 repair buffer
+that the second ECO round placed at (475, 1,605) in the lower channel, and
+the pin lies at (397, 2,141) at the upper channel, so the route runs round
+the column's east end (191 fF). ``message_read_q[75]`` in the lower channel
+takes its data from the bank mux in the upper one (414 fF), and
+``c2v_new[71]`` enters the lower channel from a lane at (223, 1,087) through
+the east mouth (470 fF). Two posterior SRAM data pins are driven by ECO
+repair buffers placed about 650 um away. Repair before detailed routing sees
+all of these as straight wires.

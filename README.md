@@ -8,30 +8,37 @@ hands the corrected key to privacy amplification. It is one flat block,
 `jaufen_ldpc`, in IHP SG13G2 at 115 MHz, with 32 check-node lanes and ten
 SRAM macros on an L-shaped outline.
 
-![Routed jaufen_ldpc](doc/images/layout.png)
+<img src="doc/images/layout.png" alt="Routed jaufen_ldpc" width="560">
 
-*Routed database of the second sign-off pass: RTL of commit 412e6f3, flow of commit b73ccec (runs/second-signoff.rst). Message column in the north arm, posterior column in the south arm, schedule and window state on the south edge. The congestion map at global route is doc/images/congestion_grt.png.*
+*Routed block of the closing run (RTL 412e6f3, flow fc50da8 and f12c0a5, drawn by `make pictures`). The message column sits in the north arm and the posterior column at the east of the south arm. Cyan is message read data, yellow message write data, magenta posterior read data through the forward shifter, orange posterior write data through the inverse shifter, and green the lanes. The clock tree is in doc/images/clock_tree.png and the congestion at global route in doc/images/congestion_grt.png.*
 
 ## Status
 
-The block is **not signed off**. The second sign-off pass rebuilt it from
-synthesis and ran the whole `signoff` once, uninterrupted (`make signoff
-RECORD=1`, runs/second-signoff.rst), and its figures are in runs/signoff.csv.
-Every check passes but three: setup at the slow corner misses by 0.043 ns on
-one endpoint, slew and capacitance miss their Liberty limits on seven pins by
-at most 0.035 ns and 3.3 fF, and four clock pins exceed the 150 ps clock slew
-at the typical corner (worst 284 ps). These stand in signoff/pending. That
-run ended SIGNOFF FAIL: besides the clock slew, the pending list still held
-the first pass's antenna and record rows, whose checks now pass, so the tool
-failed them as stale. Those rows are gone. Of the project's own checks, scan
-shift, the four-state reset simulation, the feed points and the layout checks
-pass, but the SRAM clock lead check fails for the two 512x32 macros (1.65 ns
-against at most 1.5 ns).
+The block is **not signed off**. The closing run built it from an empty
+build folder and ran the whole `signoff` once (`make signoff RECORD=1`,
+runs/closure.rst, figures in runs/signoff.csv). It ended SIGNOFF OPEN: 30 checks pass, three are not applicable, and the one class left
+open is electrical: 29 pins at the slow corner (2 at the typical and 1 at
+the fast corner) miss their slew limit, worst the enable pin of
+`u_message_hi_0` at 1.64 ns against the SRAM's 0.595 ns. Of the 29, 27 are on
+nets into or out of the message channels, which a route can leave only
+through the channel's east mouth, while placement and repair take them as
+straight wires. The other two are posterior SRAM data pins, driven by repair
+buffers that the second ECO round placed far from them (650 um for one). The row
+stands in signoff/pending. Setup, hold and clock slew, open after the second
+pass, now pass, and the project's own checks pass.
+
+The flow stages of the closing run were built in a clean clone with an empty
+build folder at commit fc50da8. Its first ECO stopped because the clone was
+updated while make ran (make keeps the Makefile it started with). The ECO
+scripts were then mended (f12c0a5, below), and make rebuilt from the ECO
+stage on, since the earlier stages' inputs had not changed. The views were
+committed from that build (a57b7a1) before the sign-off run.
 
 RTL freeze: **declared at commit 412e6f3**. Later RTL changes need a reason
-from a report, a review or a failing test, named in the commit. The outline
-that this RTL's synthesis gives at 52% utilization, and on which the flow
-places and routes:
+from a report, a review or a failing test, named in the commit. None was
+made in this pass. The outline that this RTL's synthesis gives at 52%
+utilization, on which the flow places and routes, is also a goal of the
+locked limits (die_area_um2, the bounding rectangle of the L die):
 
 | outline | value |
 |---|---|
@@ -41,77 +48,103 @@ places and routes:
 | L die area | 4,461,604.2 um2 |
 | utilization at the floorplan (cells and macros over the L core) | 51.9% |
 
-Coverage has been part of CI (`make mutants`) since the freeze.
+Targets against the closing run (RTL 412e6f3, flow fc50da8 and f12c0a5,
+sign-off at a57b7a1) unless the source says otherwise:
 
 | target | limit | measured | source |
 |---|---|---|---|
-| throughput, cycles a position at ten iterations | 28,000 | 24,211 | bench run `test=workload`, whole run at 412e6f3 + b73ccec |
-| bench runs | all pass | 11 of 11 | whole run |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | whole run |
-| coverage | 90% lines and branches | lines 97.4%, branches 97.3% | whole run |
-| planted review faults caught | all | 15 of 15 items | whole run |
-| gate-level simulation, synthesized and final netlists | all runs pass | 22 of 22 items, from three random starts and all ones | whole run |
-| core clock setup, slow corner, OCV, extracted | 8.695 ns, slack >= 0 | -0.043 ns on 1 of 19,659 endpoints | whole run, timing/func/slow |
-| hold, every corner | slack >= 0 | +0.049 ns (worst corner) | whole run |
-| register clock skew, clk, slow corner, extracted | none stated | 1.26 ns (2.57 to 3.83 ns) | `make check-layout` |
-| AHB clock and shift mode setup | slack >= 0 | met in every corner | whole run |
-| slew, capacitance, fanout | Liberty and SDC limits | 4 slew (worst 2.542 against 2.507 ns) and 3 capacitance (worst 303.3 against 300 fF) misses at slow | whole run |
-| cells, logic_cells | about 32,000, ceiling 64,000 | 37,845 logic cells at synthesis | build/flow/reports/synth_cells.txt at 412e6f3 |
+| throughput, cycles a position at ten iterations | 28,000 | 24,211 | bench run `test=workload` |
+| row group without contention, and stalls from the two message banks | 2d + 10 = 42 cycles | 40 cycles, no stall cycle in the sustained run | bench run `test=workload` (doc/rebank.rst) |
+| bench runs | all pass | 15 of 15 items, every run passing | `signoff` bench |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff` mutants |
+| coverage | 90% lines and branches | lines 97.4%, branches 97.3% | `signoff` coverage |
+| planted review faults caught | all | 15 of 15 items | `signoff` faults |
+| gate-level simulation, synthesized and final netlists | all runs pass | 22 of 22 items | `signoff` gatesim |
+| core clock setup, every corner and mode, OCV, extracted | 8.695 ns, slack >= 0 | +0.648 ns (slow corner) | `signoff` slack |
+| hold, every corner and mode | slack >= 0 | +0.054 ns | `signoff` slack |
+| clk register skew, slow, typical and fast | 0.6, 0.45 and 0.3 ns | 0.408, 0.217 and 0.157 ns | `make check-layout` |
+| hclk register skew, every corner | 0.1 ns | 0.011 to 0.012 ns | `make check-layout` |
+| clock-pin transition | 150 ps | every clock pin within it | `signoff` clocks |
+| SRAM clock lead over the registers' mean, slow corner | 1.0 to 1.5 ns (about 1.2) | 1.14 to 1.28 ns | `make check-layout` |
+| slew, capacitance, fanout | Liberty limits and 1.2 ns in the SDC | 29 slew misses at slow, 2 at typical, 1 at fast; worst 1.64 ns against 0.595 ns (open) | `signoff` electrical |
+| cells, logic_cells | about 32,000, ceiling 64,000 | 37,845 logic cells at synthesis | build/flow/reports/synth_cells.txt |
 | starting utilization on the L | 52% | 51.9% | build/flow/outline.txt |
-| SRAM clock lead over the registers' mean, slow corner | about 1.2 ns | 1.23 to 1.65 ns, extracted; schedule and window state 1.65 ns, over the planned 1.0 to 1.5 ns (own check fails) | `make check-layout` |
-| global-route overflow | 0 | 0 | runs/second-signoff.rst |
-| router markers | 0 | 0 | whole run, routing |
-| DRC (the kit's KLayout deck) | no marker | pass, 3 of 3 (density not checked) | whole run |
-| LVS | clean | pass, 11 of 11 | whole run |
-| antennas | none | none | whole run |
-| static IR drop a rail, fed at the chip's TopMetal2 crossings | 3% | 0.148% (1.78 mV) | whole run |
-| power on the workload | none | 114.8 mW (clock 39.4, macros 30.1) | whole run |
-| TopMetal2 shapes | none | none | `make check-layout` |
+| die area (bounding rectangle of the L) | at most 5,914,872 um2 | 5,914,871 um2 | `signoff` goals |
+| global-route overflow | 0 | 0 | flow, global route |
+| router markers | 0 | 0 | `signoff` routing |
+| DRC (the kit's KLayout deck) | no marker | pass, 3 of 3 (density not checked) | `signoff` drc |
+| LVS | clean | pass, 11 of 11 | `signoff` lvs |
+| antennas | none | none | `signoff` antenna |
+| static IR drop a rail, fed at the chip's TopMetal2 crossings | 3% | 0.160% on VDD (1.91 mV), 0.107% on VSS | `signoff` ir |
+| power on the workload, typical corner | none | 113.1 mW (clock 37.6, macros 30.0) | `signoff` power |
+| equivalence, RTL checks, crossings | pass | pass | `signoff` equiv, rtl, crossings |
+| TopMetal2 shapes, withdrawn 1024x64 SRAM | none | none | `make check-layout`, flow/macro_list.tcl |
 | scan chains | 16, one clock each | 16 shift through (15 on clk, 1 on hclk) | `make scan-shift` |
-| withdrawn 1024x64 macro in the build | none | none | `flow/macro_list.tcl` in `make synth`, `make check-layout` |
-
-Every miss stands in signoff/pending with its figure. The bench has no
-failing run, so tb/pending is empty.
+| reset, no control output unknown | none unknown | 0 unknown values in 300 core and 133 host cycles | `make four-state-netlist` |
 
 ## Open items
 
-* Setup at the slow corner: -0.043 ns on `g_group[4].write_edge[3]` to
-  `g_lane[18].lane_unit.posterior_new[4]`. The path carries four hold delay
-  cells from the ECO's hold repair, and both ECO rounds had to route every
-  signal net again, since the router stopped on a pin next to a new cell
-  (DRT-1231). First try: hold repair with a setup guard, and in the ECO,
-  destroy only the wires of the nets at the pins that DRT-1231 names and
-  route again, so that a round keeps the other wires.
-* Slew and capacitance: seven pins within 1.4% of their limits, on lane
-  nets and a lane's c2v_new output. The same ECO change, with repair_design
-  run again in the second round.
-* Clock slew at the typical corner: four pins over 150 ps, worst
-  `message_read_q[24]` at 284 ps, a read data register now in a message
-  channel. First try: read the leaf nets, and give each message channel a
-  leaf buffer of its own if the leaves reach in from outside.
-* Own check `make check-layout` fails on the SRAM clock lead at the slow
-  corner: the schedule and window state macros' clock arrives 1.65 ns ahead of
-  the registers' mean, against the planned 1.0 to 1.5 ns (about 1.2 ns,
-  design review DR-11). The other eight SRAMs lead by 1.23 to
-  1.48 ns. Sign-off's timing passes with it. The register tree itself spreads
-  over 1.26 ns at that corner (2.57 to 3.83 ns), more than at the clock stage
-  (0.69 ns estimated). First try: find the late leaves (the lane-control
-  copies launch at 3.67 ns) and rebalance the tree, then retune the SRAM
-  branch against the extracted mean.
-* The first ECO round's fallback reroute left 6,947 router markers, which the
-  second round's reroute cleared. The fallback is not sound as written; the
-  DRT-1231 handling above replaces it.
+* Electrical (signoff/pending): 29 slew misses at the slow corner, 2 at the
+  typical and 1 at the fast. The worst is `u_message_hi_0.macro/A_MEN` at
+  1.64 ns against 0.595 ns: a repair buffer that the second ECO round put at
+  (475, 1,605) in the lower message channel drives the pin at (397, 2,141),
+  and the route goes round the message column's east end. The others are
+  alike: `message_read_q[75]` in the lower channel takes its data from the
+  bank mux in the upper channel (414 fF), and `c2v_new[71]` runs from a lane
+  at (223, 1,087) into the lower channel from the west, again through the
+  east mouth (470 fF). Two more are posterior SRAM data pins
+  (`u_posterior_2.macro/A_DIN[63]` at 1.07 ns), driven by buffers that the
+  second ECO round's repair placed about 650 um away. Attempts in this pass: a 1.2 ns data transition limit
+  in the SDC, repaired after placement, after the tree, on the global routes
+  and in both ECO rounds (88 misses after the route, 38 after the first ECO
+  round, 29 after the second). What limits it is that every estimate before
+  detailed routing takes these nets as straight wires across the SRAMs.
+  Next: keep each channel's registers and muxes in their own channel by
+  placement regions, and let repair place its buffers along the channel to
+  its mouth.
+* Each ECO round of this pass routed only what its repair touched (146 and 36
+  nets) in one attempt. The handling of a router stop (DRT-1231) by
+  attempts from the saved, unrouted database was exercised on a trial
+  round only, which stopped only while the antenna repair, now removed, was
+  part of the round (runs/closure.rst).
+* flow/lib.tcl still holds `route_keeping_wires`, which no stage calls since
+  the ECO route moved to flow/eco_route.tcl. It is left for the next change
+  of flow/lib.tcl, since editing that file reruns every stage.
 * The cell count is 37,845 logic cells against the planned 32,000 at 32
   lanes; LANES stays 32 for the reasons in runs/first-synthesis.rst.
 * Decoding collapses between 1% and 1.5% QBER with the five-position window
-  (model study in runs/). No QBER target is stated.
+  (runs/operating-range.rst, doc/integration.rst). No QBER target is stated.
 * Mutants that survive: 14 and 91 (an SRAM's read enable stuck while it
   writes, which the kit's model ignores) and 15 (an inverted edge index in the
   code table, which only reorders a row's edges, and min-sum is
   order-free). Neither the design nor the draw is changed for them.
-* The views' Liberty is written with the SDC's driving cell on the clock
-  port, which adds the driver's delay to every arc; a view written without
-  set_driving_cell would be closer to the chip's own timing.
+* Release 1.0 (release note, release run from a clean checkout) is not made
+  yet. The hand-off views, the rebank record (doc/rebank.rst) and the
+  integration notes are in place.
+
+## Hand-off views
+
+`make views` writes them from the final database into build/flow/views, and
+`make signoff` does so before the sign-off run, whose `rebuilt` check compares
+the committed LEF and Liberty with them. The Liberty is the block's own
+timing, written without the SDC's driving cell. Its port arcs agree with the
+block's timing of the same paths within 3.0 ps at every corner (`make
+compare-views`, runs/views-agreement.rst).
+
+| view | written to | committed |
+|---|---|---|
+| GDS | build/flow/views/jaufen_ldpc.gds (copy of build/flow/final.gds) | no |
+| LEF abstract | build/flow/views/jaufen_ldpc.lef | views/jaufen_ldpc.lef |
+| Liberty, slow, typical and fast | build/flow/views/jaufen_ldpc.{slow,typ,fast}.lib | views/ |
+| SPEF, slow, typical and fast | build/flow/views/jaufen_ldpc.{slow,typ,fast}.spef | no |
+| netlist without and with supply pins | build/flow/views/jaufen_ldpc.v, jaufen_ldpc.pwr.v | no |
+| SDC, functional and shift | build/flow/views/jaufen_ldpc.{func,shift}.sdc | as constraints/ |
+| routed database | build/flow/final.odb | no |
+
+The integration notes (doc/integration.rst) give the outline, pins, supplies,
+IR feed points, clocks, resets, scan hookup and the decoder's operating
+range; the rebank record (doc/rebank.rst) gives the check-message store on
+four 512x64 SRAMs and its measured cycle counts.
 
 ## Running
 
@@ -132,9 +165,11 @@ takes the flow through synthesis, scan stitching and placement, where it runs
 | target | does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | flow stages into build/flow, each saving its database |
-| `make signoff` | everything to GDS, the feed-point and view files, the whole `signoff` run, then the own checks below; `RECORD=1` renews runs/signoff.csv |
+| `make signoff` | everything to GDS, the feed-point and view files, the whole `signoff` run, then the own checks below; `RECORD=1` renews runs/signoff.csv. `make -n signoff` is a dry run |
 | `make scan-shift`, `four-state-netlist`, `check-layout`, `power-sources` | own checks of the final database and GDS |
-| `make views` | LEF, Liberty and SPEF a corner, netlist and SDC into build/flow/views (LEF and Liberty are committed in views/) |
+| `make views`, `compare-views` | hand-off views into build/flow/views, and their port arcs against the block's timing |
+| `make pictures` | layout, clock tree and congestion pictures into doc/images |
+| `make stages` | the stage table of the flow (build/flow/reports/stages.txt) |
 | `make bench`, `make mutants` | `signoff run ... --only` the bench, coverage and mutants |
 | `make model`, `make lane-bench`, `make four-state` | model data, lane bench, RTL reset simulation |
 
