@@ -226,3 +226,36 @@ Found while building
      - medium
      - The same scale in the flow's estimates, extraction and views.
      - second sign-off record in runs
+   * - B-6
+     - The register tree's H-tree put branch buffers in the message channels
+       and under the message column, so that its wires crossed SRAMs from
+       north to south round the column's east end, and the channel registers'
+       leaves sat outside their channels: 1.26 ns of skew at the slow corner
+       once extracted, 0.69 ns estimated, and 284 ps of clock slew.
+     - high
+     - Channel registers on leaves of their own fed from each channel's
+       mouth, the column kept free of tree buffers while the tree is built,
+       gated and free registers balanced on the global routes, and the skew
+       limits of the specification held by the own clock check (0.41 ns
+       extracted at the slow corner).
+     - own clock check, sign-off clocks check, closure record in runs
+   * - B-7
+     - The ECO ran antenna repair on its new guides while the database held
+       its detailed wires; the router then met over 10,000 violations on
+       about 2,000 untouched nets and stopped on pins without access
+       (DRT-1231).
+     - high
+     - No antenna repair before the ECO's route; antennas are repaired on
+       the routed wires after it, and each route attempt starts from the
+       saved, unrouted database.
+     - closure record in runs
+   * - B-8
+     - Nets into and out of the message channels can leave a channel only
+       through its east mouth, while placement and repair estimate them as
+       straight wires across the SRAMs: 27 of the 29 slew misses of the
+       closing run.
+     - medium
+     - None yet. Listed as open (electrical in the pending list); the next
+       attempt is to keep each channel's logic in its channel and to place
+       repair buffers along the route to the mouth.
+     - sign-off electrical check
