@@ -45,6 +45,8 @@ sees the port's net. It fails on a missing file, on a flat path without a
 Liberty arc or a Liberty arc without a flat path, and on a difference over
 10 ps.
 
+The first run, on the second sign-off pass's database, gave:
+
 ========  ===============  ===========================  ===========  ====================================
 corner    constraint arcs  worst constraint difference  output arcs  worst clock-to-output difference
 ========  ===============  ===========================  ===========  ====================================
@@ -79,6 +81,56 @@ The committed LEF and Liberty in views/ were replaced by this run's, and
 ``signoff run signoff/jaufen_ldpc.toml --only rebuilt --out
 build/signoff/rebuilt -j 4`` passed 4 of 4 items. Before the copy it failed
 all four, with 791 differing Liberty entries at the slow corner.
+
+Closing build
+-------------
+
+``make compare-views`` ran again on the closing build (flow stages of
+commits fc50da8 and f12c0a5, views of commit a57b7a1, whose LEF and Liberty
+are the committed ones) and passed at every corner:
+
+.. code-block:: text
+
+   compare-views slow: 98 arcs of 32 pins compared, 0 Liberty arcs to the other clock not compared
+   compare-views slow: worst difference -0.0030 ns, irq hclk rising_edge cell_rise
+   compare-views typ: 98 arcs of 32 pins compared, 0 Liberty arcs to the other clock not compared
+   compare-views typ: worst difference -0.0030 ns, {hrdata[31]} hclk rising_edge cell_rise
+   compare-views fast: 98 arcs of 32 pins compared, 0 Liberty arcs to the other clock not compared
+   compare-views fast: worst difference -0.0027 ns, {hrdata[31]} hclk rising_edge cell_rise
+
+========  ===============  ===========================  ===========  ====================================
+corner    constraint arcs  worst constraint difference  output arcs  worst clock-to-output difference
+========  ===============  ===========================  ===========  ====================================
+slow      68               +0.01 ps                     30           -2.95 ps (``irq``, rise)
+typ       68               +0.01 ps                     30           -2.97 ps (``hrdata[31]``, rise)
+fast      68               -0.01 ps                     30           -2.73 ps (``hrdata[31]``, rise)
+========  ===============  ===========================  ===========  ====================================
+
+The pattern is that of the first run. The worst output arcs are now on
+``hclk``, and ``rvl_out_data[0]``, the worst of the first run, is 2.49 ps
+early at the slow corner. From build/flow/reports/compare_views.slow.txt:
+
+.. code-block:: text
+
+   pin                clock timing_type    table              liberty      flat difference
+   rvl_out_data[0]    clk   rising_edge    cell_rise          3.47270   3.47518 -0.00249
+   hrdata[31]         hclk  rising_edge    cell_rise          1.35708   1.35966 -0.00259
+   irq                hclk  rising_edge    cell_rise          1.19414   1.19709 -0.00295
+
+The rebalanced tree of the closing build shows in the clock insertion arcs,
+which are not compared:
+
+=======  =====================================  ========================================
+corner   clk max_clock_tree_path, rise, first   clk max_clock_tree_path, rise, closing
+=======  =====================================  ========================================
+slow     3.634 ns                               2.813 ns
+typ      2.479 ns                               1.780 ns
+fast     1.808 ns                               1.238 ns
+=======  =====================================  ========================================
+
+The closing sign-off run (``make signoff RECORD=1`` at a57b7a1) wrote the
+views again before its checks, and its ``rebuilt`` check passed 4 of 4 items
+against the committed LEF and Liberty.
 
 Abstract
 --------
