@@ -14,25 +14,28 @@ SRAM macros on an L-shaped outline.
 
 ## Status
 
-The block is **not signed off**. The closing run built it from an empty
-build folder and ran the whole `signoff` once (`make signoff RECORD=1`,
-runs/closure.rst, figures in runs/signoff.csv). It ended SIGNOFF OPEN: 30 checks pass, three are not applicable, and the one class left
-open is electrical: 29 pins at the slow corner (2 at the typical and 1 at
-the fast corner) miss their slew limit, worst the enable pin of
-`u_message_hi_0` at 1.64 ns against the SRAM's 0.595 ns. Of the 29, 27 are on
-nets into or out of the message channels, which a route can leave only
-through the channel's east mouth, while placement and repair take them as
-straight wires. The other two are posterior SRAM data pins, driven by repair
-buffers that the second ECO round placed far from them (650 um for one). The row
-stands in signoff/pending. Setup, hold and clock slew, open after the second
-pass, now pass, and the project's own checks pass.
+The block is **not signed off**. The closing run built it from an empty build
+folder and ran the whole `signoff` once (`make signoff RECORD=1`,
+runs/closure.rst, figures in runs/signoff.csv). It ended SIGNOFF OPEN: 30
+checks pass, three are not applicable, and the one class left open is
+electrical: 29 pins at the slow corner (2 at the typical and 1 at the fast
+corner) miss their slew limit, worst the enable pin of `u_message_hi_0` at
+1.64 ns against the SRAM's 0.595 ns. Of the 29, 27 are on nets into or out of
+the message channels, which a route can leave only through the channel's east
+mouth, while placement and repair take them as straight wires. The other two
+are posterior SRAM data pins, driven by repair buffers that the second ECO
+round placed far from them (650 um for one). The row stands in
+signoff/pending. Setup, hold and clock slew, open after the second pass, now
+pass, and the project's own checks pass.
 
 The flow stages of the closing run were built in a clean clone with an empty
 build folder at commit fc50da8. Its first ECO stopped because the clone was
 updated while make ran (make keeps the Makefile it started with). The ECO
-scripts were then mended (f12c0a5, below), and make rebuilt from the ECO
-stage on, since the earlier stages' inputs had not changed. The views were
-committed from that build (a57b7a1) before the sign-off run.
+scripts were then mended (f12c0a5, runs/closure.rst), and make rebuilt from
+the ECO stage on, since the earlier stages' inputs had not changed. The views
+were committed from that build (a57b7a1) before the sign-off run. CI
+(`.ci/run`, which calls `make ci`) passed on a clean clone of 19fc3e0 in 18
+minutes.
 
 RTL freeze: **declared at commit 412e6f3**. Later RTL changes need a reason
 from a report, a review or a failing test, named in the commit. None was
@@ -85,23 +88,25 @@ sign-off at a57b7a1) unless the source says otherwise:
 ## Open items
 
 * Electrical (signoff/pending): 29 slew misses at the slow corner, 2 at the
-  typical and 1 at the fast. The worst is `u_message_hi_0.macro/A_MEN` at
-  1.64 ns against 0.595 ns: a repair buffer that the second ECO round put at
-  (475, 1,605) in the lower message channel drives the pin at (397, 2,141),
-  and the route goes round the message column's east end. The others are
-  alike: `message_read_q[75]` in the lower channel takes its data from the
-  bank mux in the upper channel (414 fF), and `c2v_new[71]` runs from a lane
-  at (223, 1,087) into the lower channel from the west, again through the
-  east mouth (470 fF). Two more are posterior SRAM data pins
+  typical and 1 at the fast. The worst is `u_message_hi_0.macro/A_MEN` at 1.64
+  ns against 0.595 ns: a repair buffer that the second ECO round put at (475,
+  1,605) in the lower message channel drives the pin at (397, 2,141), and the
+  route goes round the message column's east end. The others are alike:
+  `message_read_q[75]` in the lower channel takes its data from the bank mux
+  in the upper channel (414 fF), and `c2v_new[71]` runs from a lane at (223,
+  1,087) into the lower channel from the west, again through the east mouth
+  (470 fF). Two more are posterior SRAM data pins
   (`u_posterior_2.macro/A_DIN[63]` at 1.07 ns), driven by buffers that the
-  second ECO round's repair placed about 650 um away. Attempts in this pass: a 1.2 ns data transition limit
-  in the SDC, repaired after placement, after the tree, on the global routes
-  and in both ECO rounds (88 misses after the route, 38 after the first ECO
-  round, 29 after the second). What limits it is that every estimate before
-  detailed routing takes these nets as straight wires across the SRAMs.
-  Next: keep each channel's registers and muxes in their own channel by
-  placement regions, and let repair place its buffers along the channel to
-  its mouth.
+  second ECO round's repair placed about 650 um away. Attempts in this pass: a
+  1.2 ns data transition limit in the SDC, repaired after placement, after the
+  tree, on the global routes and in both ECO rounds (88 misses after the
+  route, 38 after the first ECO round, 29 after the second). What limits it is
+  that every estimate before detailed routing takes these nets as straight
+  wires across the SRAMs. The class has had one attempt of its own so far,
+  besides the repair in the ECO rounds, against the three it gets before it is
+  left open. Next: keep each channel's registers and muxes in their own
+  channel by placement regions, and let repair place its buffers along the
+  channel to its mouth.
 * Each ECO round of this pass routed only what its repair touched (146 and 36
   nets) in one attempt. The handling of a router stop (DRT-1231) by
   attempts from the saved, unrouted database was exercised on a trial
