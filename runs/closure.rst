@@ -255,3 +255,26 @@ takes its data from the bank mux in the upper one (414 fF), and
 the east mouth (470 fF). Two posterior SRAM data pins are driven by ECO
 repair buffers placed about 650 um away. Repair before detailed routing sees
 all of these as straight wires.
+
+Electrical: a third ECO round, on a copy
+----------------------------------------
+
+The second ECO round's own repair buffers caused the worst misses, placed
+on straight-line estimates and then routed round the column. A third round
+would see those routes extracted, so it was tried once on a copy of the
+closing build's ECO database (``ECO_FROM=6_eco ECO_TO=6_eco3``, the scripts
+of 8663f26, with the round's extraction and the flow's electrical report
+afterwards). It is not part of the flow and not signed off::
+
+    [INFO RSZ-0034] Found 28 slew violations.
+    [INFO RSZ-0036] Found 12 capacitance violations.
+    [INFO RSZ-0039] Resized 1 instances.
+    [INFO RSZ-0038] Inserted 4 buffers in 40 nets.
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+It routed 9 nets in one attempt, kept setup at +0.660 ns and hold at +0.052
+ns, and left 27 misses, with ``u_message_hi_0.macro/A_MEN`` now at 2.12 ns.
+repair_design sizes and buffers a net by its Steiner estimate, not by the
+extracted detour, so a further round moves the misses rather than removing
+them. The fix has to come before detailed routing, where the channels' logic
+is placed.
