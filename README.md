@@ -102,11 +102,12 @@ sign-off at a57b7a1) unless the source says otherwise:
   tree, on the global routes and in both ECO rounds (88 misses after the
   route, 38 after the first ECO round, 29 after the second). What limits it is
   that every estimate before detailed routing takes these nets as straight
-  wires across the SRAMs. The class has had one attempt of its own so far,
-  besides the repair in the ECO rounds, against the three it gets before it is
-  left open. Next: keep each channel's registers and muxes in their own
-  channel by placement regions, and let repair place its buffers along the
-  channel to its mouth.
+  wires across the SRAMs. A third ECO round, tried once on a copy of the
+  closing build, left 27 misses and made the worst one 2.12 ns, since repair
+  sizes and buffers by straight-line estimates (runs/closure.rst). That makes
+  two attempts, against the three the class gets before it is left open. Next:
+  keep each channel's registers and muxes in their own channel by placement
+  regions, and let repair place its buffers along the channel to its mouth.
 * Each ECO round of this pass routed only what its repair touched (146 and 36
   nets) in one attempt. The handling of a router stop (DRT-1231) by
   attempts from the saved, unrouted database was exercised on a trial
