@@ -34,8 +34,8 @@ updated while make ran (make keeps the Makefile it started with). The ECO
 scripts were then mended (f12c0a5, runs/closure.rst), and make rebuilt from
 the ECO stage on, since the earlier stages' inputs had not changed. The views
 were committed from that build (a57b7a1) before the sign-off run. CI
-(`.ci/run`, which calls `make ci`) passed on a clean clone of 19fc3e0 in 18
-minutes.
+(`.ci/run`, which calls `make ci`) passed on a clean clone of 5e72dd9 in 17
+minutes; the commits after it change only documents.
 
 RTL freeze: **declared at commit 412e6f3**. Later RTL changes need a reason
 from a report, a review or a failing test, named in the commit. None was
