@@ -1,5 +1,5 @@
 # Clock branches beside the register tree: the SRAMs' early branch and the message channels' leaves
-# (sourced by clock.tcl, which builds them, and global_route.tcl, which tunes them on the routes)
+# (sourced by clock.tcl, which builds them, and clock_tune.tcl, which tunes them on the routes)
 #
 # A branch is a driver fed through a chain of buffers from the tree buffer whose arrival, plus the
 # chain's delay, comes nearest the branch's target. Its sinks thus stay out of the tree builder's

@@ -128,40 +128,6 @@ proc route_and_repair_antennas {stage} {
     puts "$count nets break an antenna rule after $stage"
 }
 
-# Detailed route of a database that keeps most of its wires (an ECO). The router can stop on an
-# untouched pin next to a new cell (DRT-1231, no access point) while the old wires around it stay.
-# The wires of the nets on the named pins are then destroyed and the route is run again, and in a
-# later attempt those of every net on the named pins' cells. The other wires are never rerouted.
-proc route_keeping_wires {stage attempts} {
-    for {set attempt 1} {1} {incr attempt} {
-        if {![catch {tee -variable log [list route_and_repair_antennas $stage]} message]} { return }
-        set pins {}
-        foreach {match pin} [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+)} $log] {
-            lappend pins [string map {\\ {}} $pin]
-        }
-        set pins [lsort -unique $pins]
-        if {![llength $pins] || $attempt >= $attempts} {
-            error "detailed route of $stage stopped after $attempt attempts: $message"
-        }
-        set nets {}
-        foreach name $pins {
-            set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
-            if {$iterm eq "NULL"} { error "DRT-1231 names $name, which is no pin of the design" }
-            set terms [list $iterm]
-            if {$attempt > 1} { set terms [[$iterm getInst] getITerms] }
-            foreach term $terms {
-                set net [$term getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
-            }
-        }
-        dict for {name net} $nets {
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        }
-        puts "route attempt $attempt of $stage stopped on [llength $pins] pins without access: [dict size $nets] nets routed again"
-        lappend ::rerouted_nets [dict size $nets]
-    }
-}
-
 proc set_global_routing_layers {} {
     global routing
     set_routing_layers -signal $routing(min_layer)-$routing(max_layer) -clock $routing(min_layer)-$routing(max_layer)

@@ -113,9 +113,12 @@ sign-off at a57b7a1) unless the source says otherwise:
   attempts from the saved, unrouted database was exercised on a trial
   round only, which stopped only while the antenna repair, now removed, was
   part of the round (runs/closure.rst).
-* flow/lib.tcl still holds `route_keeping_wires`, which no stage calls since
-  the ECO route moved to flow/eco_route.tcl. It is left for the next change
-  of flow/lib.tcl, since editing that file reruns every stage.
+* After the closing run, flow/lib.tcl lost `route_keeping_wires`, which no
+  stage called once the ECO route moved to flow/eco_route.tcl, and a comment
+  in flow/clock_branches.tcl was corrected (the commit after edde697). Both
+  files are stage inputs, so `make` at HEAD rebuilds every stage from the
+  floorplan; the removed procedure was never run, so the rebuild is expected
+  to match the closing build, but no such rebuild has been made.
 * The cell count is 37,845 logic cells against the planned 32,000 at 32
   lanes; LANES stays 32 for the reasons in runs/first-synthesis.rst.
 * Decoding collapses between 1% and 1.5% QBER with the five-position window
