@@ -299,3 +299,29 @@ standard-cell area without the macros.
      - 0
      - 0
      - 1,121,080
+   * - :doc:`closure`, ECO trial round
+     - run 3's routed database, ECO scripts before f12c0a5
+     - ECO round 1 only, router stopped (DRT-1231)
+     -
+     -
+     -
+     -
+     -
+     - 71 / 0 before repair
+     - 297 to 356
+     -
+     - 10,291 after one iteration
+     - 1,121,372
+   * - :doc:`closure`, third ECO round on a copy
+     - closing build's ECO database, scripts of 8663f26
+     - third ECO round, not signed off
+     - +0.660
+     - 0.000
+     - +0.052
+     -
+     -
+     - 27 / 0 (flow's report)
+     - 228
+     -
+     - 0
+     -
