@@ -34,7 +34,7 @@ updated while make ran (make keeps the Makefile it started with). The ECO
 scripts were then mended (f12c0a5, runs/closure.rst), and make rebuilt from
 the ECO stage on, since the earlier stages' inputs had not changed. The views
 were committed from that build (a57b7a1) before the sign-off run. CI
-(`.ci/run`, which calls `make ci`) passed on a clean clone of 5e72dd9 in 17
+(`.ci/run`, which calls `make ci`) passed on a clean clone of 772fdc3 in 17
 minutes; the commits after it change only documents.
 
 RTL freeze: **declared at commit 412e6f3**. Later RTL changes need a reason
@@ -118,7 +118,8 @@ sign-off at a57b7a1) unless the source says otherwise:
   in flow/clock_branches.tcl was corrected (the commit after edde697). Both
   files are stage inputs, so `make` at HEAD rebuilds every stage from the
   floorplan; the removed procedure was never run, so the rebuild is expected
-  to match the closing build, but no such rebuild has been made.
+  to match the closing build, but only the stages through placement have been
+  rebuilt since (in CI, with the same placement timing as the closing build).
 * The cell count is 37,845 logic cells against the planned 32,000 at 32
   lanes; LANES stays 32 for the reasons in runs/first-synthesis.rst.
 * Decoding collapses between 1% and 1.5% QBER with the five-position window
