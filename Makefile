@@ -127,7 +127,7 @@ route: $(BUILD)/6_route.odb
 
 # Repair of what routing left, on the routed database
 ECO_INPUTS := $(BUILD)/6_route.odb $(BUILD)/macros.tcl $(SETTINGS) flow/lib.tcl flow/report.tcl flow/extract.tcl \
-	flow/eco.tcl flow/eco_route.tcl $(SDC)
+	flow/eco.tcl flow/eco_drive.tcl flow/eco_route.tcl $(SDC)
 
 $(BUILD)/eco.sha: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS))

@@ -2,6 +2,7 @@
 # (ECO_FROM) and saved as ECO_TO
 source flow/lib.tcl
 source flow/report.tcl
+source flow/eco_drive.tcl
 set source_stage $::env(ECO_FROM)
 set target_stage $::env(ECO_TO)
 load_stage $source_stage $corners
@@ -44,10 +45,14 @@ global_route -start_incremental
 # Routing the repaired nets again moves slack by up to 0.1 ns either way, so the ECO keeps a wider
 # setup margin than global route, and a hold delay cell goes only where setup keeps that margin.
 set hold_before [hold_buffer_count]
-repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
 repair_timing -setup -skip_last_gasp -setup_margin $repair(eco_setup_margin)
 repair_timing -hold -hold_margin $repair(eco_hold_margin) -setup_margin $repair(eco_setup_margin)
 puts "hold buffers $hold_before before the round, [hold_buffer_count] after"
+
+# Slew and load: repair_design judged these nets by their Steiner trees and its own new nets with no
+# wire at all (EST-0027); the extracted nets decide instead, after timing repair, since a buffer put
+# beside a driver leaves its net's extracted parasitics out of date until the next extraction.
+puts "drive changed on [drive_by_extracted_load $target_stage] nets"
 
 # Only new and resized cells move
 set locked {}

@@ -143,6 +143,20 @@ set repair(register_slew) 0.5
 # Rounds of antenna repair and rerouting after a detailed route
 set repair(antenna_rounds) 3
 
+# ECO drive of the nets near a slew or load limit on their extracted routes (flow/eco_drive.tcl).
+# A net within drive(margin) percent of a limit is taken: the flow's extraction read the same misses
+# as sign-off's, pin for pin and value for value, so the margin covers only rounding and the small
+# moves of a neighbour's new route, and a net that the step touches is routed again, which can
+# break an antenna rule and bring diodes. A resized driver is sized until every pin is within
+# drive(target) of its limit, as repair_design's 20% margin. Then the buffer and inverter sizes tried
+# in turn, the buffer put beside any other driver, and the distance in um beyond which a load moves
+# to that buffer.
+set drive(margin) 3
+set drive(target) 0.8
+set drive(sizes) {2 4 8 16}
+set drive(buffer) sg13g2_buf_8
+set drive(reach) 50
+
 # Supply feed points for the static IR drop
 # The chip's TopMetal2 straps run east to west over the block at this pitch between straps of one
 # net, VDD's first at the offset from the die's south edge and VSS's half a pitch above it. The

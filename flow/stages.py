@@ -63,6 +63,11 @@ def rerouted(stage):
     return pairs.get("rerouted_nets", "-")
 
 
+def driven(stage):
+    match = re.search(r"on (\d+) nets, at the start", read_text(os.path.join(reports, f"6_{stage}_drive.txt")))
+    return match.group(1) if match else "-"
+
+
 def run_time(names):
     seconds = 0
     for name in names:
@@ -74,7 +79,7 @@ def run_time(names):
 
 
 columns = ["stage", "setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "clk_skew_ns", "electrical", "overflow",
-           "router_drc", "rerouted", "hold_buffers", "cells", "cell_area_um2", "run_time"]
+           "router_drc", "driven", "rerouted", "hold_buffers", "cells", "cell_area_um2", "run_time"]
 print(" ".join(f"{name:>13}" for name in columns))
 for stage, timing, design, clocks, log_names in stages:
     figures = read_pairs(os.path.join(reports, f"{timing}_timing.txt"))
@@ -93,6 +98,7 @@ for stage, timing, design, clocks, log_names in stages:
         violations(os.path.join(reports, f"{timing}_electrical.txt")),
         overflow(log) if stage in ("grt", "eco1", "eco") else "-",
         router_markers(log) if stage in ("route", "eco1", "eco") else "-",
+        driven(stage) if stage in ("eco1", "eco") else "-",
         rerouted(stage) if stage in ("eco1", "eco") else "-",
         sizes.get("hold_buffers", "-"),
         sizes.get("cells", "-"),
