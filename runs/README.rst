@@ -325,3 +325,29 @@ standard-cell area without the macros.
      -
      - 0
      -
+   * - :doc:`closure`, drive trials 1 to 3
+     - closing build's routed database, drive step before e889711
+     - two ECO rounds and final, not signed off
+     - +0.680 to +0.682
+     - 0.000
+     - +0.052 to +0.053
+     -
+     -
+     - trial 1: 0 (one pin at its limit); 2: 1 slew and 3 fanout; 3: 2 fanout (flow's report)
+     - 228
+     -
+     - 0
+     -
+   * - :doc:`closure`, drive trial 4
+     - closing build's routed database, ECO scripts of e889711
+     - two ECO rounds and final; ``--only electrical``
+     - +0.681
+     - 0.000
+     - +0.052
+     -
+     -
+     - 0 / 0, fanout 0 (sign-off's electrical, 19 of 19 items)
+     - 228
+     -
+     - 0
+     - 1,121,163

@@ -278,3 +278,102 @@ repair_design sizes and buffers a net by its Steiner estimate, not by the
 extracted detour, so a further round moves the misses rather than removing
 them. The fix has to come before detailed routing, where the channels' logic
 is placed.
+
+Electrical, third attempt: drive by the extracted load
+------------------------------------------------------
+
+Reading the 29 misses of the closing build (its final database with the
+flow's slow SPEF, one session, nets listed with driver, loads and
+capacitance) gave three kinds:
+
+* a lane's ``c2v_new`` register at about (220, 1,100), under the column,
+  drives a repair buffer in the lower channel at (106, 1,586); the route runs
+  east to the channel's mouth and back west, 0.37 to 0.47 pF on a
+  ``sg13g2_sdfrbpq_2`` output (13 pins on 6 nets);
+* a bank mux in one channel drives a read data register that placement put
+  in the other channel or under the column (``message_read_next[75]``, mux at
+  (148, 2,047), register at (151, 1,585), 0.41 pF on a ``sg13g2_mux2_2``);
+* buffers of size 1 to 4 drive an SRAM pin across or round the column
+  (``u_message_hi_0.macro/A_MEN``, 0.19 pF on a ``sg13g2_buf_1``), among them
+  the two that the second ECO round put 400 to 650 um from posterior data
+  pins.
+
+In each case the driver is too weak for the extracted net, and repair found
+nothing to do: ``repair_design`` sizes and buffers a net by its Steiner
+tree, on which the detour round the column does not exist, and it judges
+the nets that it creates with no wire at all (EST-0027), which is how the
+ECO's ``buf_1`` buffers came about. The third attempt therefore takes the
+ECO's slew and load repair from the extracted nets themselves
+(flow/eco_drive.tcl, replacing ``repair_design`` in both ECO rounds, after
+setup and hold repair):
+
+* every pin of the design is listed with its limit at both loaded corners
+  (``report_check_types -max_count`` over all pins, every line parsed);
+  a net is taken when a pin is within ``drive(margin)`` = 3% of a slew or
+  capacitance limit, or over a fanout limit;
+* a buffer or inverter driver takes the next size up until every pin of the
+  net is within 80% of its limit, judged on the same extracted net; where the
+  largest size still leaves a pin near its limit, a buffer beside that pin
+  takes it (a resistive wire);
+* any other driver (register, mux, SRAM output) gets a ``sg13g2_buf_8``
+  beside it for the loads further than 50 um away; the next round's
+  extraction judges that buffer and sizes it by the first rule;
+* a fanout over 8 is a long new route's antenna diodes at its far loads: a
+  buffer among the far loads takes them, and their diodes go, since the new
+  net is short.
+
+The parser stops on any line that it does not know; it was seen to do so
+once, on ``[WARNING STA-0143] -net '$net' not found.`` from an unsubstituted
+argument during the first test.
+
+Trials on the closing build's routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each trial copied the closing build's ``6_route.odb`` (the flow up to the
+route is unchanged since, and deterministic at 8 threads) into a build
+folder of its own and ran both ECO rounds and the
+final stage as the Makefile does, at 8 threads. They are not signed off.
+
+==================================  =========  =========  =========  =========
+trial                               1          2          3          4
+==================================  =========  =========  =========  =========
+pins taken                          over the   within     within     within 3%,
+                                    limit      10%        3%         fanout
+nets driven, round 1 / round 2      35 / 1     58 / 3     41 / 1     41 / 3
+nets rerouted, round 1 / round 2    94 / 2     not kept   106 / 2    106 / 6
+setup WNS, final (ns)               +0.682     +0.680     not kept   +0.681
+hold WNS, final (ns)                +0.052     +0.053     not kept   +0.052
+flow's electrical report, final     0 misses   1 slew,    2 fanout   0 misses
+                                               3 fanout
+==================================  =========  =========  =========  =========
+
+Trial 4 reused trial 3's first round, which is the same code path: the
+routed database has no fanout miss, so the fanout rule takes nothing there.
+"Not kept" marks figures whose reports the next trial overwrote.
+
+* Trial 1 (the first rules, taking only pins over their limit) left
+  ``message_read_q[23]/D`` at 1.20 ns against 1.2 ns (slack 0.00), which no
+  margin protected.
+* Trial 2, with a margin of 10%, took 23 more nets in its first round. Three
+  of its resized nets (``place25021``, ``place25041``, ``place25109``, each driving
+  write data registers in the lower channel from under the column) were
+  routed again, broke an antenna rule, and took 8 diodes each, so that their
+  fanout became 11 against 8; and ``wire36700``, already ``sg13g2_buf_16``,
+  left ``u_message_lo_1.macro/A_DIN[7]`` at 0.44 ns against 0.38 ns at the
+  fast corner, on a resistive wire of about 1,300 um. Hence the
+  resistive-wire rule and the smaller margin.
+* Trial 3, at 3% with the resistive-wire rule, still had two of those nets
+  (``place25041``, ``place25109``) at fanout 11 after the first round's
+  route. Hence the fanout rule.
+* Trial 4's second round split both as planned (8 of 8 diodes removed on
+  each, 6 nets rerouted, antennas clean after the route), and the flow's
+  report of the final database lists no miss.
+
+``signoff run signoff/jaufen_ldpc.toml --only electrical`` on trial 4's
+build (the synthesized netlist copied from the closing build; a partial run,
+SIGNOFF FAIL only because the pending row no longer applied): 19 of 20
+items pass, the twentieth being that stale pending row. Worst slew
+``u_message_lo_1.macro/A_DIN[7]`` 0.556 ns against 0.595 ns (slow), 0.438
+against 0.476 (typical), 0.355 against 0.38 (fast); worst SRAM output load
+60.8 fF against 64 fF; worst fanout 8 against 8. The pending row was removed
+(a6eb640), and the release run builds this flow from an empty build folder.
