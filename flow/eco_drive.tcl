@@ -15,7 +15,8 @@
 #    sizes it by the first rule;
 #  - a driver over its fanout limit, which the antenna diodes of a new long route cause: see
 #    split_fanout.
-# Every change is listed in REPORT_DIR/STAGE_drive.txt.
+# Every change is listed in REPORT_DIR/STAGE_drive.txt. New cells are named drive_STAGE_N: a name
+# must not begin with a digit, as the stage names do, or the Verilog netlist cannot be read.
 
 # Every data line of report_check_types output, as {kind pin limit value}; any other line stops
 proc limit_lines {text} {
@@ -120,7 +121,7 @@ proc split_fanout {stage count log name driver loads limit} {
     }
     set pins {}
     foreach iterm $far { lappend pins [sta_pin $iterm] }
-    set buffer ${stage}_drive_$count
+    set buffer drive_${stage}_$count
     insert_buffer -buffer_cell $drive(buffer) -load_pins $pins -buffer_name $buffer -net_name ${buffer}_net \
         -location [list [expr {$cx / $units}] [expr {$cy / $units}]]
     puts $log [format "%s: fanout %d over %d; %s (%s) among the %d far loads takes them, and %d of the %d antenna diodes go" \
@@ -200,7 +201,7 @@ proc drive_by_extracted_load {stage} {
                     lassign [pin_location $load] lx ly
                     if {abs($lx - $x) + abs($ly - $y) <= $drive(reach) * $units} { lappend near [sta_pin $load] }
                 }
-                set buffer ${stage}_drive_$count
+                set buffer drive_${stage}_$count
                 insert_buffer -buffer_cell $drive(buffer) -load_pins $near -buffer_name $buffer -net_name ${buffer}_net \
                     -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
                 puts $log [format "    %s (%s) beside %s takes %d of the %d loads" $buffer $drive(buffer) $at [llength $near] [llength $loads]]
@@ -217,7 +218,7 @@ proc drive_by_extracted_load {stage} {
             if {![llength $far]} {
                 foreach iterm $loads { lappend far [sta_pin $iterm] }
             }
-            set buffer ${stage}_drive_$count
+            set buffer drive_${stage}_$count
             insert_buffer -buffer_cell $drive(buffer) -load_pins $far -buffer_name $buffer -net_name ${buffer}_net \
                 -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
             puts $log [format "%s: %s %s at %.0f%% of a limit; %s (%s) beside it takes %d of its %d loads" \
