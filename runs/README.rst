@@ -351,3 +351,29 @@ standard-cell area without the macros.
      -
      - 0
      - 1,121,163
+   * - :doc:`release-1.0`, first attempt
+     - clean checkout of a6eb640
+     - whole sign-off run; SIGNOFF FAIL (netlist names beginning with a digit)
+     - +0.644
+     - 0.000
+     - +0.052
+     - 0.41
+     - 0
+     - 0 / 0
+     - 228
+     - 0
+     - 0
+     - 1,121,163
+   * - :doc:`release-1.0`, release run
+     - clean checkout of eacf5a7, 412e6f3 RTL
+     - whole sign-off run; SIGNOFF PASS
+     - +0.644
+     - 0.000
+     - +0.052
+     - 0.41
+     - 0
+     - 0 / 0
+     - 228
+     - 0
+     - 0
+     - 1,121,163

@@ -377,3 +377,7 @@ items pass, the twentieth being that stale pending row. Worst slew
 against 0.476 (typical), 0.355 against 0.38 (fast); worst SRAM output load
 60.8 fF against 64 fF; worst fanout 8 against 8. The pending row was removed
 (a6eb640), and the release run builds this flow from an empty build folder.
+
+The release run of 1.0 (runs/release-1.0.rst, clean checkout of eacf5a7)
+built this flow from an empty build folder with the same stage figures as
+trial 4 and signed the block off: electrical 19 of 19 items, SIGNOFF PASS.

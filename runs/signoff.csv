@@ -2,16 +2,16 @@ name,figure,value
 jaufen_ldpc,bench_cycles_per_position,24211
 jaufen_ldpc,bench_iteration_stall_cycles,0
 jaufen_ldpc,bench_row_group_cycles,40
-jaufen_ldpc,cell_area_um2,1.12108e+06
+jaufen_ldpc,cell_area_um2,1.12116e+06
 jaufen_ldpc,core_area_um2,5.81307e+06
 jaufen_ldpc,die_area_um2,5.91487e+06
 jaufen_ldpc,excepted_endpoints,332
 jaufen_ldpc,exceptions,16
-jaufen_ldpc,hold_slack_ns,0.053697
+jaufen_ldpc,hold_slack_ns,0.051943
 jaufen_ldpc,max_delays_ns,48.695
 jaufen_ldpc,period_ns,8.695
-jaufen_ldpc,power_mw,113.073
-jaufen_ldpc,setup_slack_ns,0.647683
+jaufen_ldpc,power_mw,113.089
+jaufen_ldpc,setup_slack_ns,0.643698
 jaufen_ldpc,synth_cells,47668
 jaufen_ldpc,timed_endpoints,42025
-jaufen_ldpc,wire_length_um,4.12054e+06
+jaufen_ldpc,wire_length_um,4.11091e+06

@@ -10,32 +10,29 @@ SRAM macros on an L-shaped outline.
 
 <img src="doc/images/layout.png" alt="Routed jaufen_ldpc" width="560">
 
-*Routed block of the closing run (RTL 412e6f3, flow fc50da8 and f12c0a5, drawn by `make pictures`). The message column sits in the north arm and the posterior column at the east of the south arm. Cyan is message read data, yellow message write data, magenta posterior read data through the forward shifter, orange posterior write data through the inverse shifter, and green the lanes. The clock tree is in doc/images/clock_tree.png and the congestion at global route in doc/images/congestion_grt.png.*
+*Routed block of the release run of 1.0 (RTL 412e6f3, commit eacf5a7, drawn by flow/pictures.tcl). The message column sits in the north arm and the posterior column at the east of the south arm. Cyan is message read data, yellow message write data, magenta posterior read data through the forward shifter, orange posterior write data through the inverse shifter, and green the lanes. The clock tree is in doc/images/clock_tree.png and the congestion at global route in doc/images/congestion_grt.png.*
 
 ## Status
 
-The block is **not signed off**. The closing run built it from an empty build
-folder and ran the whole `signoff` once (`make signoff RECORD=1`,
-runs/closure.rst, figures in runs/signoff.csv). It ended SIGNOFF OPEN: 30
-checks pass, three are not applicable, and the one class left open is
-electrical: 29 pins at the slow corner (2 at the typical and 1 at the fast
-corner) miss their slew limit, worst the enable pin of `u_message_hi_0` at
-1.64 ns against the SRAM's 0.595 ns. Of the 29, 27 are on nets into or out of
-the message channels, which a route can leave only through the channel's east
-mouth, while placement and repair take them as straight wires. The other two
-are posterior SRAM data pins, driven by repair buffers that the second ECO
-round placed far from them (650 um for one). The row stands in
-signoff/pending. Setup, hold and clock slew, open after the second pass, now
-pass, and the project's own checks pass.
+The block is **signed off**. Release 1.0 (doc/release-1.0.rst) is commit
+eacf5a7: from a clean checkout with an empty build folder, `make signoff
+RECORD=1` built the flow to GDS and the views, and the whole `signoff` run
+ended SIGNOFF PASS (31 checks passed; frozen, levels and record not
+applicable), with every own check passing (runs/release-1.0.rst, figures in
+runs/signoff.csv). The pending list is empty.
 
-The flow stages of the closing run were built in a clean clone with an empty
-build folder at commit fc50da8. Its first ECO stopped because the clone was
-updated while make ran (make keeps the Makefile it started with). The ECO
-scripts were then mended (f12c0a5, runs/closure.rst), and make rebuilt from
-the ECO stage on, since the earlier stages' inputs had not changed. The views
-were committed from that build (a57b7a1) before the sign-off run. CI
-(`.ci/run`, which calls `make ci`) passed on a clean clone of 772fdc3 in 17
-minutes; the commits after it change only documents.
+The electrical class, the last one open after the closing run (29 slew
+misses), was closed by its third attempt: the ECO rounds now size and buffer
+each net near a slew, load or fanout limit by its extracted parasitics
+(flow/eco_drive.tcl) instead of by repair_design's straight-line estimates,
+which could not see the routes round the message column (runs/closure.rst).
+A first release attempt at a6eb640 failed in seven checks because that
+step's new cells had names beginning with a digit, which are no Verilog
+identifiers; eacf5a7 renames them.
+
+CI (`.ci/run`, which calls `make ci`) passed on a clean clone of e67b735 in
+21 minutes; the commits after it change only the new cells' names and
+documents, and the release run's `signoff` covers the whole flow.
 
 RTL freeze: **declared at commit 412e6f3**. Later RTL changes need a reason
 from a report, a review or a failing test, named in the commit. None was
@@ -51,8 +48,8 @@ locked limits (die_area_um2, the bounding rectangle of the L die):
 | L die area | 4,461,604.2 um2 |
 | utilization at the floorplan (cells and macros over the L core) | 51.9% |
 
-Targets against the closing run (RTL 412e6f3, flow fc50da8 and f12c0a5,
-sign-off at a57b7a1) unless the source says otherwise:
+Targets against the release run of 1.0 (RTL 412e6f3, `make signoff
+RECORD=1` at eacf5a7) unless the source says otherwise:
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -63,14 +60,14 @@ sign-off at a57b7a1) unless the source says otherwise:
 | coverage | 90% lines and branches | lines 97.4%, branches 97.3% | `signoff` coverage |
 | planted review faults caught | all | 15 of 15 items | `signoff` faults |
 | gate-level simulation, synthesized and final netlists | all runs pass | 22 of 22 items | `signoff` gatesim |
-| core clock setup, every corner and mode, OCV, extracted | 8.695 ns, slack >= 0 | +0.648 ns (slow corner) | `signoff` slack |
-| hold, every corner and mode | slack >= 0 | +0.054 ns | `signoff` slack |
-| clk register skew, slow, typical and fast | 0.6, 0.45 and 0.3 ns | 0.408, 0.217 and 0.157 ns | `make check-layout` |
+| core clock setup, every corner and mode, OCV, extracted | 8.695 ns, slack >= 0 | +0.644 ns (slow corner) | `signoff` slack |
+| hold, every corner and mode | slack >= 0 | +0.052 ns | `signoff` slack |
+| clk register skew, slow, typical and fast | 0.6, 0.45 and 0.3 ns | 0.408, 0.217 and 0.151 ns | `make check-layout` |
 | hclk register skew, every corner | 0.1 ns | 0.011 to 0.012 ns | `make check-layout` |
 | clock-pin transition | 150 ps | every clock pin within it | `signoff` clocks |
 | SRAM clock lead over the registers' mean, slow corner | 1.0 to 1.5 ns (about 1.2) | 1.14 to 1.28 ns | `make check-layout` |
-| slew, capacitance, fanout | Liberty limits and 1.2 ns in the SDC | 29 slew misses at slow, 2 at typical, 1 at fast; worst 1.64 ns against 0.595 ns (open) | `signoff` electrical |
-| cells, logic_cells | about 32,000, ceiling 64,000 | 37,845 logic cells at synthesis | build/flow/reports/synth_cells.txt |
+| slew, capacitance, fanout | Liberty limits and 1.2 ns in the SDC | no miss at any corner; worst slew 0.556 ns against 0.595 ns, load 60.8 fF against 64 fF | `signoff` electrical |
+| cells, logic_cells | about 32,000, ceiling 64,000 | 37,845 logic cells at synthesis (37,838 in sign-off's count) | build/flow/reports/synth_cells.txt |
 | starting utilization on the L | 52% | 51.9% | build/flow/outline.txt |
 | die area (bounding rectangle of the L) | at most 5,914,872 um2 | 5,914,871 um2 | `signoff` goals |
 | global-route overflow | 0 | 0 | flow, global route |
@@ -87,39 +84,10 @@ sign-off at a57b7a1) unless the source says otherwise:
 
 ## Open items
 
-* Electrical (signoff/pending): 29 slew misses at the slow corner, 2 at the
-  typical and 1 at the fast. The worst is `u_message_hi_0.macro/A_MEN` at 1.64
-  ns against 0.595 ns: a repair buffer that the second ECO round put at (475,
-  1,605) in the lower message channel drives the pin at (397, 2,141), and the
-  route goes round the message column's east end. The others are alike:
-  `message_read_q[75]` in the lower channel takes its data from the bank mux
-  in the upper channel (414 fF), and `c2v_new[71]` runs from a lane at (223,
-  1,087) into the lower channel from the west, again through the east mouth
-  (470 fF). Two more are posterior SRAM data pins
-  (`u_posterior_2.macro/A_DIN[63]` at 1.07 ns), driven by buffers that the
-  second ECO round's repair placed about 650 um away. Attempts in this pass: a
-  1.2 ns data transition limit in the SDC, repaired after placement, after the
-  tree, on the global routes and in both ECO rounds (88 misses after the
-  route, 38 after the first ECO round, 29 after the second). What limits it is
-  that every estimate before detailed routing takes these nets as straight
-  wires across the SRAMs. A third ECO round, tried once on a copy of the
-  closing build, left 27 misses and made the worst one 2.12 ns, since repair
-  sizes and buffers by straight-line estimates (runs/closure.rst). That makes
-  two attempts, against the three the class gets before it is left open. Next:
-  keep each channel's registers and muxes in their own channel by placement
-  regions, and let repair place its buffers along the channel to its mouth.
-* Each ECO round of this pass routed only what its repair touched (146 and 36
-  nets) in one attempt. The handling of a router stop (DRT-1231) by
-  attempts from the saved, unrouted database was exercised on a trial
-  round only, which stopped only while the antenna repair, now removed, was
-  part of the round (runs/closure.rst).
-* After the closing run, flow/lib.tcl lost `route_keeping_wires`, which no
-  stage called once the ECO route moved to flow/eco_route.tcl, and a comment
-  in flow/clock_branches.tcl was corrected (the commit after edde697). Both
-  files are stage inputs, so `make` at HEAD rebuilds every stage from the
-  floorplan; the removed procedure was never run, so the rebuild is expected
-  to match the closing build, but only the stages through placement have been
-  rebuilt since (in CI, with the same placement timing as the closing build).
+Nothing is open in sign-off. Still open, outside it:
+
+* The `signoff run ... --release` bars: see doc/release-1.0.rst for their
+  run and verdict.
 * The cell count is 37,845 logic cells against the planned 32,000 at 32
   lanes; LANES stays 32 for the reasons in runs/first-synthesis.rst.
 * Decoding collapses between 1% and 1.5% QBER with the five-position window
@@ -128,9 +96,12 @@ sign-off at a57b7a1) unless the source says otherwise:
   writes, which the kit's model ignores) and 15 (an inverted edge index in the
   code table, which only reorders a row's edges, and min-sum is
   order-free). Neither the design nor the draw is changed for them.
-* Release 1.0 (release note, release run from a clean checkout) is not made
-  yet. The hand-off views, the rebank record (doc/rebank.rst) and the
-  integration notes are in place.
+* The ECO's handling of a router stop (DRT-1231), by attempts from the saved,
+  unrouted database, has been exercised only on a trial round
+  (runs/closure.rst); no round of the release run stopped.
+* The slews of the message channels' SRAM pins stand within 7% of their
+  limit at every corner and the posterior SRAM outputs within 5% of their
+  load limit: met, with little room (doc/integration.rst).
 
 ## Hand-off views
 
