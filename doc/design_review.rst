@@ -255,7 +255,8 @@ Found while building
        straight wires across the SRAMs: 27 of the 29 slew misses of the
        closing run.
      - medium
-     - None yet. Listed as open (electrical in the pending list); the next
-       attempt is to keep each channel's logic in its channel and to place
-       repair buffers along the route to the mouth.
-     - sign-off electrical check
+     - The ECO rounds size and buffer each net near a limit by its
+       extracted parasitics (flow/eco_drive.tcl), in place of
+       repair_design; no miss is left in the release run of 1.0. The
+       channels' placement is unchanged.
+     - sign-off electrical check, release run record in runs

@@ -153,3 +153,13 @@ Not compared
 * The shift mode. The Liberty holds the functional mode only.
 * The LEF against the GDS, and the netlists and SPEF against anything but
   their own use here.
+
+Release build of 1.0
+--------------------
+
+On the release run's build (clean checkout of eacf5a7, runs/release-1.0.rst),
+sign-off's ``rebuilt`` found the committed LEF and Liberty equal to the built
+ones, and ``make compare-views`` (4 threads, after the run) compared 98 arcs
+of 32 pins at each corner: worst differences -3.0 ps at the slow corner
+(``irq``, ``hclk``, rise), -3.0 ps at the typical and -2.7 ps at the fast
+corner (``hrdata[31]``, ``hclk``, rise).
