@@ -56,9 +56,14 @@ shape in any netlist, LEF or GDS, the IR feed points).
 The release bars
 ----------------
 
-``signoff run signoff/jaufen_ldpc.toml --release`` was started in the same
-checkout after the release run; its verdict is recorded in
-runs/release-1.0.rst.
+``signoff run signoff/jaufen_ldpc.toml --release --out
+build/signoff/release -j 8`` ran in the same checkout after the release run,
+on its build and its runs/signoff.csv (16:23 to 17:10 UTC), exit status 0::
+
+    SIGNOFF PASS jaufen_ldpc: 32 passed; not applicable: frozen, levels
+
+Its report marks the run as a release. record passed 18 of 18 items, the
+figures lying within 2% of the release run's.
 
 Views delivered
 ---------------

@@ -117,6 +117,19 @@ Hold, fast corner (route_hold_fast.txt)::
                                      -1.30   data arrival time
                                       0.05   slack (MET)
 
+The release bars
+----------------
+
+``signoff run signoff/jaufen_ldpc.toml --release --out build/signoff/release
+-j 8`` in the same checkout after the release run, 16:23 to 17:10 UTC, exit
+status 0::
+
+    SIGNOFF PASS jaufen_ldpc: 32 passed; not applicable: frozen, levels
+
+Every class passed with the same item counts as the release run, and record
+passed 18 of 18 items against the runs/signoff.csv that the release run wrote
+(committed unchanged in main).
+
 Views
 -----
 

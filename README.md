@@ -19,7 +19,8 @@ eacf5a7: from a clean checkout with an empty build folder, `make signoff
 RECORD=1` built the flow to GDS and the views, and the whole `signoff` run
 ended SIGNOFF PASS (31 checks passed; frozen, levels and record not
 applicable), with every own check passing (runs/release-1.0.rst, figures in
-runs/signoff.csv). The pending list is empty.
+runs/signoff.csv). The pending list is empty. `signoff run ... --release`
+on the same build then gave SIGNOFF PASS too (32 passed, record within 2%).
 
 The electrical class, the last one open after the closing run (29 slew
 misses), was closed by its third attempt: the ECO rounds now size and buffer
@@ -86,8 +87,6 @@ RECORD=1` at eacf5a7) unless the source says otherwise:
 
 Nothing is open in sign-off. Still open, outside it:
 
-* The `signoff run ... --release` bars: see doc/release-1.0.rst for their
-  run and verdict.
 * The cell count is 37,845 logic cells against the planned 32,000 at 32
   lanes; LANES stays 32 for the reasons in runs/first-synthesis.rst.
 * Decoding collapses between 1% and 1.5% QBER with the five-position window
