@@ -31,8 +31,8 @@ A first release attempt at a6eb640 failed in seven checks because that
 step's new cells had names beginning with a digit, which are no Verilog
 identifiers; eacf5a7 renames them.
 
-CI (`.ci/run`, which calls `make ci`) passed on a clean clone of e67b735 in
-21 minutes; the commits after it change only the new cells' names and
+CI (`.ci/run`, which calls `make ci`) passed on clean clones of e67b735 (21
+minutes) and of 2c7d4d4 (21 minutes); the commits after 2c7d4d4 change only
 documents, and the release run's `signoff` covers the whole flow.
 
 RTL freeze: **declared at commit 412e6f3**. Later RTL changes need a reason
