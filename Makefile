@@ -290,8 +290,11 @@ compare-views:
 # The project's own checks of what signoff does not measure
 include scripts/checks.mk
 
+# Release 1.1, an ECO on the 1.0 database
+include eco/eco.mk
+
 # Landing check
-ci: model lane-bench four-state mutants ci-flow
+ci: model lane-bench four-state mutants ci-flow eco-bench
 
 clean:
-	rm -rf $(BUILD) build/early
+	rm -rf $(BUILD) build/early build/eco

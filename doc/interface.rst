@@ -118,6 +118,11 @@ offset  name                 type  reset        contents
 0x010   ``IRQ_ENABLE``       RW    0            same bits as ``IRQ_STATUS``
 0x014   ``DROPPED``          RW    0            [15:0] dropped words,
                                                 saturating; any write clears
+0x018   ``REVEAL_ROUNDS``    RO    0            [19:0] reveal rounds pinned in
+                                                this block, the sum of the
+                                                status words' round fields
+0x01C   ``PASSED``           RO    0            [15:0] positions output as
+                                                passed in this block
 0x020   ``BLOCK_LENGTH``     RW    1            [15:0] N, 1 to 65,533
 0x024   ``PUNCTURED``        RW    0            [9:0] P, 0 to 512
 0x028   ``REVEAL_SIZE``      RW    8            [5:0] R, 1 to 32
@@ -143,9 +148,18 @@ to hclk through a two-flop synchronizer, so it follows the register by two to
 three hclk cycles. A block is active from the accepted block-start write until
 the status word of its last position has been accepted.
 
+``REVEAL_ROUNDS`` and ``PASSED`` move in the cycle after a status word is
+accepted on ``key_out``. The word's round field is added to ``REVEAL_ROUNDS``, and
+``PASSED`` counts one if its bit 31 is low. After a block has ended they hold
+its totals until the next block start. For example, a block of 12 positions in
+which two positions took one reveal round each and all passed ends with
+``REVEAL_ROUNDS`` = 2 and ``PASSED`` = 12.
+
 Software sequence for a key block: write the schedule, write the shadow
 registers, change ``SESSION`` if a core reset has happened since the last
 block, write ``CONTROL`` bit 0, then stream ``key_in`` and answer the requests.
+Once the block has ended, ``REVEAL_ROUNDS`` and ``PASSED`` are read before the
+next block start.
 
 Where requests meet
 -------------------
@@ -175,6 +189,22 @@ Where requests meet
   a new event leaves the bit set.
 * ``DROPPED`` cleared in the same cycle as a drop counts that drop after the
   clear, so it reads 1.
+* The counts move in the cycle after a status word is accepted. A read in the
+  cycle of the acceptance or in the next one returns the old value, and the
+  word is seen on the next read.
+* The block-start command clears both counts in the cycle after the accepted
+  ``CONTROL`` write. The previous block's counts can be read until that
+  write, and every read made after it returns the new block's counts.
+* The core reset clears both counts. An AHB access during the core reset gets
+  ERROR, as listed above, so the counts of a block cut by the reset are
+  lost.
+* The status word of the block's last position ends the block. It is counted
+  in the next cycle, the one in which ``STATUS`` bit 0 falls and the
+  block-done bit of ``IRQ_STATUS`` is set, so software that has seen either
+  reads the final counts.
+* In a failed block, positions output with cause 1, 2 or 3 are not counted in
+  ``PASSED``, but their round fields are added to ``REVEAL_ROUNDS``. Positions
+  that passed before the failure stay counted.
 
 Resets
 ------
@@ -194,3 +224,11 @@ reset          effect alone
 =============  ===============================================================
 
 Minimum lengths are 100 ns for ``rst_n`` and one hclk period for ``hresetn``.
+
+Changes in release 1.1
+----------------------
+
+``REVEAL_ROUNDS`` (0x018) and ``PASSED`` (0x01C) are new. In release 1.0
+these offsets were not in the map, so every read and write of them got ERROR.
+From release 1.1 a read returns the count, and a write gets ERROR as for any
+read-only register.

@@ -28,6 +28,9 @@ coupling memory                2          rows of t touch columns of t-2..t
 posterior slots                8          t-2 .. t+4 and the slot being loaded
 syndrome slots                 8          position n in slot n mod 8
 message words                  960        60 row groups x 16 edges
+reveal round count             20 bits    65,533 positions x 15 rounds =
+                                          982,995, below 2^20
+passed count                   16 bits    at most 65,533 positions
 =============================  =========  ======================================
 
 The code
@@ -167,8 +170,9 @@ Block start and end
 -------------------
 
 The block-start command copies the shadow registers into the working
-registers, clears the failed state, builds the puncture map and writes
-positions -2 and -1 as pinned zeros (+63 with the pin flag) into slots 6 and 7.
+registers, clears the failed state and the block counts, builds the puncture
+map and writes positions -2 and -1 as pinned zeros (+63 with the pin flag) into
+slots 6 and 7.
 Positions 0 to 4 count as admitted at block start, so all their row groups
 start fresh. Those below N are loaded from ``key_in``, and N and N+1 are
 written as pinned zeros when they are admitted. Position p goes into posterior
@@ -227,6 +231,28 @@ channel values' (a punctured bit decides 0).
 
 The status word's round count gives the rounds whose answers were pinned, so
 a position that failed by timeout in round k reports k-1.
+
+Block counts
+------------
+
+Software sets ``PUNCTURED`` and ``MAGNITUDE`` for each key block from the
+channel it sees, and needs an early sign that the channel has moved. The
+reveal rounds a block spends are the quickest such sign. In *Decoder operating
+range* (section *Results*), 32 blocks of 12 positions spent 40 rounds at 0.8%
+QBER and 159 at 1.4%, and the share of positions that pass collapses between
+1.0% and 1.4%. Both figures are in the status words, but those go to privacy
+amplification on ``key_out`` and never reach software. Release 1.1 therefore
+adds two read-only registers that sum the status words of the current or last
+block.
+
+``REVEAL_ROUNDS`` adds the round field of every status word accepted on
+``key_out``, and ``PASSED`` counts the accepted status words with bit 31 low.
+The counts move only while a block is active, because status words are output
+only then, so after the block's last status word they hold its totals until
+block start clears them. In a failed block, the positions output as failed add
+the rounds they report (a position that failed by timeout in round k adds k-1,
+and positions t-2 and t-1 keep the rounds they spent before t failed) and are
+not counted as passed.
 
 Link protocol
 -------------

@@ -4,7 +4,7 @@ set -uo pipefail
 database=${1:-build/flow/final.odb}
 threads=${CHECK_THREADS:-3}
 out=build/checks/scan_shift
-report=build/flow/reports/scan_chains.txt
+report=${CHAIN_REPORT:-build/flow/reports/scan_chains.txt}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 fail() {
