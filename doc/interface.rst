@@ -119,10 +119,12 @@ offset  name                 type  reset        contents
 0x014   ``DROPPED``          RW    0            [15:0] dropped words,
                                                 saturating; any write clears
 0x018   ``REVEAL_ROUNDS``    RO    0            [19:0] reveal rounds pinned in
-                                                this block, the sum of the
-                                                status words' round fields
+                                                the current or last block,
+                                                the sum of the status words'
+                                                round fields
 0x01C   ``PASSED``           RO    0            [15:0] positions output as
-                                                passed in this block
+                                                passed in the current or last
+                                                block
 0x020   ``BLOCK_LENGTH``     RW    1            [15:0] N, 1 to 65,533
 0x024   ``PUNCTURED``        RW    0            [9:0] P, 0 to 512
 0x028   ``REVEAL_SIZE``      RW    8            [5:0] R, 1 to 32
@@ -191,7 +193,10 @@ Where requests meet
   clear, so it reads 1.
 * The counts move in the cycle after a status word is accepted. A read in the
   cycle of the acceptance or in the next one returns the old value, and the
-  word is seen on the next read.
+  word is seen on the next read. Seen at the ports, a read returns the counts
+  of the status words accepted up to some clk edge between its address phase
+  and its response. The two registers are read in separate transfers, so a
+  pair read during a block can reflect different status words.
 * The block-start command clears both counts in the cycle after the accepted
   ``CONTROL`` write. The previous block's counts can be read until that
   write, and every read made after it returns the new block's counts.

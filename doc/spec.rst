@@ -240,8 +240,11 @@ channel it sees, and needs an early sign that the channel has moved. The
 reveal rounds a block spends are the quickest such sign. In *Decoder operating
 range* (section *Results*), 32 blocks of 12 positions spent 40 rounds at 0.8%
 QBER and 159 at 1.4%, and the share of positions that pass collapses between
-1.0% and 1.4%. Both figures are in the status words, but those go to privacy
-amplification on ``key_out`` and never reach software. Release 1.1 therefore
+1.0% and 1.4%. Those are rounds requested. Every answer arrived in that
+study, so each requested round was pinned, whereas a position whose answer
+times out pins one round fewer than it requests. Both figures are in the
+status words, but those go to privacy amplification on ``key_out`` and never
+reach software. Release 1.1 therefore
 adds two read-only registers that sum the status words of the current or last
 block.
 
@@ -494,3 +497,69 @@ Signals use Metal2 to Metal5. The grid has Metal1 rails, Metal5 horizontal
 straps that also cross the SRAMs' Metal4 supply pins, and TopMetal1 vertical
 straps, which are the block's supply pins. The block draws nothing on
 TopMetal2.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 (*Block counts*) is built as an ECO on the routed database of
+release 1.0, so that the placement, clock tree and routing that 1.0 signed off
+stay as they are. The 1.0 RTL, testbench and flow scripts are kept, and
+``make`` still rebuilds the 1.0 database first. The RTL, model, case and
+testbench changes are patches in ``eco/reveal_counts``, which ``make
+eco-source`` applies to a copy of the sources in ``build/eco/src``.
+
+The patched RTL is synthesized with 1.0's script and settings, and the new
+netlist is compared with 1.0's register by register (``eco/netlist_diff.py``).
+Registers are matched by name. Both netlists are simulated under one
+bit-parallel stimulus of 4,096 patterns at several one-probabilities, and a
+register whose input pins keep their values in every pattern counts as
+unchanged. The comparison only selects what to copy. The final netlist is
+proved equal to the new one by sign-off's equivalence check. The difference is
+then:
+
+=============================  =======
+item                           count
+=============================  =======
+registers added                58
+registers changed              21 (``bridge_read_data[19:0]``, ``bridge_error``)
+cone gates to copy             381
+old gates shared by the cones  81
+=============================  =======
+
+``eco/apply_patch.tcl`` copies the cones into 1.0's final database. A cone
+input that an old gate already computes, with the same value in every pattern
+and from the same registers and ports, is taken from that gate, or from the
+nearest buffer behind it that has room for another load. The changed
+registers' data pins move to their new cones, and the gates of the old cones
+that then drive nothing are removed with their antenna diodes. There are no
+spare cells in 1.0, so the new cells take free sites. Each one is first set
+at the mean place of the cells it connects to, which lies beside the register
+file and the AHB crossing, and then legalized with every start cell locked.
+No net is filled beyond seven loads, which leaves room for the antenna diode
+that the route may add, and a net that is already full hands its nearest
+loads to a new buffer.
+
+The new registers are scan registers on clk. Each one hangs on the nearest
+register leaf of the clk tree whose path from the port passes only buffers
+and that has room for another sink, so no clock gate comes between. They are
+stitched in order of place into the chain that holds the nearest register,
+which is chain 0. The wires of every net whose pins changed or moved are
+destroyed and routed again, and the rest stay. Two repair rounds then follow
+as in 1.0 (setup, hold, and the drive step on the extracted parasitics),
+followed by fill, GDS and the views.
+
+The ECO's own targets, goals of its sign-off configuration, come from the
+difference above:
+
+=================  =====  ===================================================
+figure             bound  derivation
+=================  =====  ===================================================
+``cells_moved``    0      every start cell is locked while the new cells are
+                          legalized
+``cells_added``    878    the 439 cells of the difference (381 gates and 58
+                          registers), with at most one split, hold or drive
+                          buffer for each
+``nets_rerouted``  3,292  the 1,646 signal pins of those cells, each on a net
+                          of its own, doubled for the nets that the sweep,
+                          the splits and the repair rounds touch
+=================  =====  ===================================================

@@ -22,6 +22,9 @@ set eco(cell_prefix) eco_cell_
 set eco(net_prefix) eco_net_
 set eco(split_buffer) sg13g2_buf_2
 set eco(split_count) 0
+set eco(diode_reserve) 1
+set eco(fanout_buffer) sg13g2_buf_4
+set eco(buffer_count) 0
 
 # Names as the database keeps them: brackets are escaped, as read from the netlist
 proc db_name {name} {
@@ -63,7 +66,16 @@ proc driver_place {net} {
     error "net [$net getName] has no driver"
 }
 
+# Loads as timing counts them, antenna diodes included
 proc load_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
+
+proc signal_loads {net} {
     set count [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} { incr count }
@@ -87,9 +99,10 @@ proc equivalent_nets {net} {
     return $nets
 }
 
-# The nearest of a signal's nets that has room for another load, a port's net aside. Where every
-# one is full, a buffer on the nearest takes over its load closest to the new cell, so that no
-# net goes over the fanout limit.
+# The nearest of a signal's nets that has room for another load, a port's net aside. Room is
+# kept for an antenna diode, which the route may add to any rerouted net. Where every net is full,
+# a buffer on the nearest takes over its loads closest to the new cell until that net has room
+# again, so that no net goes over the fanout limit.
 proc nearest_net {net place} {
     global eco
     set best ""
@@ -103,7 +116,7 @@ proc nearest_net {net place} {
             set nearest $candidate
             set nearest_distance $here
         }
-        if {[load_count $candidate] >= $eco(max_fanout)} continue
+        if {[load_count $candidate] >= $eco(max_fanout) - $eco(diode_reserve)} continue
         if {$here < $best_distance} {
             set best $candidate
             set best_distance $here
@@ -117,26 +130,27 @@ proc nearest_net {net place} {
 proc split_off {net place} {
     global eco new_insts
     set block [ord::get_db_block]
-    set moved ""
-    set moved_distance inf
+    set loads {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
-        set here [distance [center [$iterm getInst]] $place]
-        if {$here < $moved_distance} {
-            set moved $iterm
-            set moved_distance $here
-        }
+        lappend loads [list [distance [center [$iterm getInst]] $place] $iterm]
     }
+    set moving [expr {[load_count $net] + 1 - ($eco(max_fanout) - $eco(diode_reserve) - 1)}]
     set index [incr eco(split_count)]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco(split_buffer)] $eco(cell_prefix)split_$index]
     set output [odb::dbNet_create $block $eco(net_prefix)split_$index]
-    $moved disconnect
-    $moved connect $output
+    set moved {}
+    foreach item [lrange [lsort -real -index 0 $loads] 0 [expr {$moving - 1}]] {
+        set iterm [lindex $item 1]
+        $iterm disconnect
+        $iterm connect $output
+        lappend moved [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
     set_place $buffer $place
     lappend new_insts $buffer
-    puts "[$net getName] is full: [$buffer getName] takes [[$moved getInst] getName]/[[$moved getMTerm] getName] and the new loads"
+    puts "[$net getName] is full: [$buffer getName] takes [join $moved {, }] and the new loads"
     return $output
 }
 
@@ -267,33 +281,46 @@ for {set round 0} {$round < 50} {incr round} {
 foreach name [array names cell_inst] { set_place $cell_inst($name) $place(cell,$name) }
 foreach name [array names flop_inst] { set_place $flop_inst($name) $place(flop,$name) }
 
-# Connections: each source at its nearest equivalent net
-proc source_net {source place} {
-    global cell_net flop_net
+# Connections. A new net takes its loads directly. The loads of a start net are gathered: one or
+# two go on the nearest equivalent net with room, and more hang on a buffer of their own, so that
+# no start net gets more than one new load.
+proc source_start_net {source} {
     switch [lindex $source 0] {
-        cell { return $cell_net([lindex $source 1]) }
-        flop { return $flop_net([lindex $source 1]) }
         inst {
             set iterm [[find_inst [lindex $source 1]] findITerm [lindex $source 2]]
             if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "no net on [lindex $source 1]/[lindex $source 2]" }
-            return [nearest_net [$iterm getNet] $place]
+            return [$iterm getNet]
         }
-        port { return [nearest_net [[[ord::get_db_block] findBTerm [lindex $source 1]] getNet] $place] }
+        port { return [[[ord::get_db_block] findBTerm [lindex $source 1]] getNet] }
         const { error "a constant input is not carried by this patch" }
+    }
+    return ""
+}
+
+array set gathered {}
+proc connect_source {iterm source} {
+    global cell_net flop_net gathered
+    switch [lindex $source 0] {
+        cell { $iterm connect $cell_net([lindex $source 1]) }
+        flop { $iterm connect $flop_net([lindex $source 1]) }
+        default {
+            set net [source_start_net $source]
+            lappend gathered([$net getName]) $iterm
+        }
     }
 }
 
 set index 0
 foreach cell $cell_list {
     dict for {pin source} [dict get $cell pins] {
-        [$cell_inst($index) findITerm $pin] connect [source_net $source [center $cell_inst($index)]]
+        connect_source [$cell_inst($index) findITerm $pin] $source
     }
     incr index
 }
 foreach flop $flop_list {
     set inst $flop_inst([dict get $flop register])
     dict for {pin source} [dict get $flop pins] {
-        [$inst findITerm $pin] connect [source_net $source [center $inst]]
+        connect_source [$inst findITerm $pin] $source
     }
 }
 
@@ -303,10 +330,90 @@ foreach change $change_list {
     set iterm [[find_inst [dict get $change inst]] findITerm [dict get $change pin]]
     set old_net [$iterm getNet]
     $iterm disconnect
-    $iterm connect [source_net [dict get $change source] [center [$iterm getInst]]]
+    connect_source $iterm [dict get $change source]
     lappend sweep_from $old_net
 }
 puts "[llength $change_list] register pins reconnected"
+
+# Scan enable of the new registers, from the nearest scan register's enable
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[string match $scan(flop_pattern) [[$inst getMaster] getName]] && [lsearch -exact $new_insts $inst] < 0} {
+        lappend scan_flops $inst
+    }
+}
+# A synchronizer's first stage may feed its second stage alone, so neither its register nor the
+# register whose scan input it drives is taken
+proc scan_driver {inst} {
+    set net [[$inst findITerm SCD] getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [[$iterm getInst] getName] }
+    }
+    return ""
+}
+
+proc nearest_scan_flop {point} {
+    global scan_flops
+    set best ""
+    set best_distance inf
+    foreach inst $scan_flops {
+        if {[string match *first_stage* [$inst getName]] || [string match *first_stage* [scan_driver $inst]]} continue
+        set clock [[$inst findITerm CLK] getNet]
+        if {$clock eq "NULL" || ![string match $::eco(clock_leaf_pattern) [$clock getName]]} continue
+        set here [distance [center $inst] $point]
+        if {$here < $best_distance} {
+            set best $inst
+            set best_distance $here
+        }
+    }
+    return $best
+}
+set first_register $flop_inst([lindex [array names flop_inst] 0])
+set enable_net [[[nearest_scan_flop [center $first_register]] findITerm SCE] getNet]
+foreach name [array names flop_inst] {
+    lappend gathered([$enable_net getName]) [$flop_inst($name) findITerm SCE]
+}
+
+proc mean_place {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [center [$iterm getInst]] here_x here_y
+        set x [expr {$x + $here_x}]
+        set y [expr {$y + $here_y}]
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+proc new_buffer {kind input place} {
+    global eco new_insts
+    set block [ord::get_db_block]
+    set index [incr eco(buffer_count)]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco(fanout_buffer)] $eco(cell_prefix)${kind}_$index]
+    set output [odb::dbNet_create $block $eco(net_prefix)${kind}_$index]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    set_place $buffer $place
+    lappend new_insts $buffer
+    return $output
+}
+
+set shared_buffers 0
+foreach name [lsort [array names gathered]] {
+    set iterms $gathered($name)
+    set net [$block findNet $name]
+    if {[llength $iterms] <= 2} {
+        foreach iterm $iterms { $iterm connect [nearest_net $net [center [$iterm getInst]]] }
+        continue
+    }
+    set loads_place [mean_place $iterms]
+    set output [new_buffer load [nearest_net $net $loads_place] $loads_place]
+    foreach iterm $iterms { $iterm connect $output }
+    incr shared_buffers
+}
+puts "$shared_buffers start nets give their new loads a buffer of their own"
+
 
 # Clock: each new register on the nearest register leaf of clk with room, whose path from the
 # port passes buffers only, so that no enable gates the new registers
@@ -332,7 +439,7 @@ foreach name [lsort [array names flop_inst]] {
     set best ""
     set best_distance inf
     foreach net $leaves {
-        if {[load_count $net] >= $eco(max_fanout)} continue
+        if {[load_count $net] >= $eco(max_fanout) - $eco(diode_reserve)} continue
         set here [distance [driver_place $net] [center $inst]]
         if {$here < $best_distance} {
             set best $net
@@ -344,31 +451,7 @@ foreach name [lsort [array names flop_inst]] {
     puts "clock of $name from [$best getName], driver [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }
 
-# Scan: enable from the nearest scan flop's enable net, and the new registers stitched in order of
-# place ahead of the nearest register of a clk chain
-set scan_flops {}
-foreach inst [$block getInsts] {
-    if {[string match $scan(flop_pattern) [[$inst getMaster] getName]] && [lsearch -exact $new_insts $inst] < 0} {
-        lappend scan_flops $inst
-    }
-}
-proc nearest_scan_flop {point} {
-    global scan_flops
-    set best ""
-    set best_distance inf
-    foreach inst $scan_flops {
-        if {[string match *first_stage* [$inst getName]]} continue
-        set clock [[$inst findITerm CLK] getNet]
-        if {$clock eq "NULL" || ![string match $::eco(clock_leaf_pattern) [$clock getName]]} continue
-        set here [distance [center $inst] $point]
-        if {$here < $best_distance} {
-            set best $inst
-            set best_distance $here
-        }
-    }
-    return $best
-}
-
+# Scan: the new registers stitched in order of place ahead of the nearest register of a clk chain
 set total_x 0
 set total_y 0
 foreach name [array names flop_inst] {
@@ -402,7 +485,6 @@ while {[llength $remaining]} {
 set order [lreverse $order]
 foreach name $order {
     set inst $flop_inst($name)
-    [$inst findITerm SCE] connect [nearest_net [[[nearest_scan_flop [center $inst]] findITerm SCE] getNet] [center $inst]]
     [$inst findITerm SCD] connect $chain_in
     set chain_in $flop_net($name)
 }
@@ -460,6 +542,43 @@ foreach line [lrange $lines 1 end] {
 }
 close $channel
 puts "[llength $order] registers stitched into chain $chain_index"
+
+# Fanout: a net of the patch with more loads than a net may take is split among buffers, each
+# taking a group of loads that lie together
+proc split_fanout_tree {net} {
+    global eco
+    set room [expr {$eco(max_fanout) - $eco(diode_reserve) - 1}]
+    set added 0
+    while {[load_count $net] > $eco(max_fanout) - $eco(diode_reserve)} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads [list {*}[center [$iterm getInst]] $iterm] }
+        }
+        set loads [lsort -integer -index 0 $loads]
+        set groups [expr {([llength $loads] + $room - 1) / $room}]
+        set size [expr {([llength $loads] + $groups - 1) / $groups}]
+        for {set first 0} {$first < [llength $loads]} {incr first $size} {
+            set group [lmap item [lrange [lsort -integer -index 1 [lrange $loads $first [expr {$first + $size - 1}]]] 0 end] {lindex $item 2}]
+            set output [new_buffer fanout $net [mean_place $group]]
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $output
+            }
+            incr added
+        }
+    }
+    return $added
+}
+
+set fanout_buffers 0
+foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            incr fanout_buffers [split_fanout_tree [$iterm getNet]]
+        }
+    }
+}
+puts "$fanout_buffers buffers split the patch's nets over the fanout limit"
 
 # Sweep: gates of the old cones that now drive nothing, with their antenna diodes
 proc dead_gate {inst} {
@@ -567,6 +686,7 @@ set channel [open $report_dir/${target_stage}_patch.txt w]
 puts $channel "cells_added [llength $cell_list]"
 puts $channel "registers_added [llength $flop_list]"
 puts $channel "pins_reconnected [llength $change_list]"
+puts $channel "buffers_added [expr {$eco(split_count) + $eco(buffer_count)}]"
 puts $channel "gates_swept $swept"
 puts $channel "scan_insert_before [$next_flop getName]"
 puts $channel "scan_chain $chain_index"

@@ -66,10 +66,18 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "IDLE and BUSY both get a zero-wait OKAY, and SEQ and NONSEQ are taken alike, so only htrans[1] is read"
 
-# Targets of the ECO (specification, Release 1.1 ECO)
+# Targets of the ECO, derived from the synthesized difference (specification, Release 1.1 ECO)
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 878
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3292
 
 # Hand-off views of 1.1, committed in views/1.1 and written again by make eco-views
 [[rebuilt]]

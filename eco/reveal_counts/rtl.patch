@@ -10,7 +10,7 @@ diff -ruN a/rtl/key_output.sv b/rtl/key_output.sv
    output logic             block_done
  );
  
-@@ -137,4 +139,65 @@
+@@ -137,4 +139,74 @@
      end
    end
  
@@ -72,8 +72,17 @@ diff -ruN a/rtl/key_output.sv b/rtl/key_output.sv
 +    end
 +  end
 +
-+  next_increment_current: assert property (@(posedge clk) disable iff (!rst_n)
-+    (count_pending || block_start) |=> !count_pending);
++  // A count never follows a count or a block start in the next cycle
++  logic count_recent;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      count_recent <= 1'b0;
++    end else begin
++      count_recent <= count_pending || block_start;
++      next_increment_current: assert (!(count_recent && count_pending));
++    end
++  end
 +
  endmodule
 diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
