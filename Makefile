@@ -23,7 +23,8 @@ SDC := constraints/jaufen_ldpc.func.sdc constraints/jaufen_ldpc.shift.sdc
 .PHONY: all synth floorplan place cts grt route eco final gds signoff stages pictures ci-flow check-floorplan early picture congestion clean FORCE \
 	bench mutants model lane-bench ci views compare-views
 
-all: place
+# The default builds release 1.1: 1.0's flow to GDS, then the ECO on its database (eco/eco.mk)
+all: eco-gds
 
 $(BUILD) $(LOGS):
 	@mkdir -p $@

@@ -25,7 +25,7 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/source.sha
 	@rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)
 	cp -r rtl tb model tests $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch; done
+	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; done
 	$(PYTHON) -c 'import json, sys; \
 		design = json.load(open("design.json")); \
 		prefix = sys.argv[1] + "/"; \
@@ -164,7 +164,7 @@ eco-signoff: eco-source eco-gds
 	signoff run $(ECO_CONFIG) --out build/signoff/eco_full -j $(THREADS) $(if $(RECORD),--record) || status=1; \
 	$(SUBMAKE) -k scan-shift four-state-netlist check-layout CHECK_ODB=$(ECO_FLOW)/final.odb CHECK_GDS=$(ECO_FLOW)/final.gds \
 		CHAIN_REPORT=$(ECO_FLOW)/reports/scan_chains.txt || status=1; \
-	$(SUBMAKE) power-sources CHECK_ODB=$(ECO_FLOW)/final.odb || status=1; \
+	$(SUBMAKE) power-sources CHECK_ODB=$(ECO_FLOW)/final.odb POWER_SOURCES=signoff/reveal_counts_power_sources.toml || status=1; \
 	exit $$status
 
 # The [frozen] table of the ECO's configuration, from the cells that the patch removed: fails when

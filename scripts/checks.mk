@@ -23,7 +23,7 @@ check-layout:
 
 # IR feed points that signoff/jaufen_ldpc.toml includes, from the database's TopMetal1 straps:
 # fails when the committed file is not what the database gives
-POWER_SOURCES := signoff/power_sources.toml
+POWER_SOURCES ?= signoff/power_sources.toml
 
 power-sources:
 	@mkdir -p build/flow/logs

@@ -1,6 +1,6 @@
 # Release 1.1: REVEAL_ROUNDS and PASSED, an ECO on the 1.0 routed database (make eco-layout).
 # The sources are 1.0's with the patches in eco/reveal_counts applied (make eco-source).
-include = ["signoff/jaufen_ldpc.limits.toml", "signoff/reveal_counts_faults.toml", "signoff/power_sources.toml",
+include = ["signoff/jaufen_ldpc.limits.toml", "signoff/reveal_counts_faults.toml", "signoff/reveal_counts_power_sources.toml",
            "signoff/reveal_counts_frozen.toml"]
 design = "build/eco/src/design.json"
 

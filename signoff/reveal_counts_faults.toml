@@ -107,3 +107,8 @@ fails = "bench:run/test=reveal,seed=2"
 name = "counts_kept_at_block_start"
 patch = "eco/reveal_counts/faults/counts_kept_at_block_start.patch"
 fails = "bench:run/test=short_blocks,seed=9"
+
+[[fault]]
+name = "carry_lost"
+patch = "eco/reveal_counts/faults/carry_lost.patch"
+fails = "bench:run/test=reveal,seed=2"
