@@ -295,7 +295,7 @@ include scripts/checks.mk
 include eco/eco.mk
 
 # Landing check
-ci: model lane-bench four-state mutants ci-flow eco-bench
+ci: model lane-bench four-state mutants ci-flow eco-four-state eco-bench
 
 clean:
 	rm -rf $(BUILD) build/early build/eco

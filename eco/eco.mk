@@ -14,7 +14,7 @@ ECO_LOGS := $(ECO_FLOW)/logs
 ECO_PATCHES := $(sort $(wildcard eco/reveal_counts/*.patch))
 ECO_SOURCES := $(shell find rtl tb model tests -type f | sort) design.json
 
-.PHONY: eco-source eco-synth eco-patch eco-layout eco-gds eco-views eco-signoff eco-bench eco-frozen
+.PHONY: eco-source eco-synth eco-patch eco-layout eco-gds eco-views eco-signoff eco-bench eco-frozen eco-four-state eco-fault
 
 # Patched copy of the sources, with design.json naming it
 $(ECO_DIR)/source.sha: $(ECO_SOURCES) $(ECO_PATCHES) FORCE
@@ -157,6 +157,14 @@ ECO_CONFIG := signoff/jaufen_ldpc_reveal_counts.toml
 
 eco-bench: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_bench
+
+# A planted fault of eco/reveal_counts/faults in the patched copy, for sign-off's faults check
+eco-fault: eco-source
+	patch -p1 -s -d $(ECO_SRC) < eco/reveal_counts/faults/$(FAULT).patch
+
+# Four-state reset simulation of the patched RTL
+eco-four-state: eco-source
+	scripts/four_state.sh rtl $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
 
 eco-signoff: eco-source eco-gds
 	status=0; \

@@ -97,18 +97,19 @@ patch = "tests/faults/r2_6_no_syndrome_timeout.patch"
 build = "make eco-source"
 fails = "bench:run/test=link_faults,seed=4"
 
-# Release 1.1: the block counts
+# Release 1.1: the block counts, planted in the patched copy (the patch files begin with
+# 'deliberate test bug')
 [[fault]]
 name = "passed_counts_failures"
-patch = "eco/reveal_counts/faults/passed_counts_failures.patch"
+build = "make eco-fault FAULT=passed_counts_failures"
 fails = "bench:run/test=reveal,seed=2"
 
 [[fault]]
 name = "counts_kept_at_block_start"
-patch = "eco/reveal_counts/faults/counts_kept_at_block_start.patch"
+build = "make eco-fault FAULT=counts_kept_at_block_start"
 fails = "bench:run/test=short_blocks,seed=9"
 
 [[fault]]
 name = "carry_lost"
-patch = "eco/reveal_counts/faults/carry_lost.patch"
+build = "make eco-fault FAULT=carry_lost"
 fails = "bench:run/test=reveal,seed=2"

@@ -10,7 +10,7 @@ diff -ruN a/rtl/key_output.sv b/rtl/key_output.sv
    output logic             block_done
  );
  
-@@ -137,4 +139,74 @@
+@@ -137,4 +139,75 @@
      end
    end
  
@@ -72,7 +72,8 @@ diff -ruN a/rtl/key_output.sv b/rtl/key_output.sv
 +    end
 +  end
 +
-+  // A count never follows a count or a block start in the next cycle
++  // A count never follows a count or a block start in the next cycle. The
++  // check takes unknown values before the first reset as no count.
 +  logic count_recent;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
@@ -80,7 +81,7 @@ diff -ruN a/rtl/key_output.sv b/rtl/key_output.sv
 +      count_recent <= 1'b0;
 +    end else begin
 +      count_recent <= count_pending || block_start;
-+      next_increment_current: assert (!(count_recent && count_pending));
++      next_increment_current: assert (!(count_recent === 1'b1 && count_pending === 1'b1));
 +    end
 +  end
 +

@@ -1,7 +1,7 @@
 deliberate test bug: a carry out of the low four bits of REVEAL_ROUNDS is lost
 
---- a/build/eco/src/rtl/key_output.sv
-+++ b/build/eco/src/rtl/key_output.sv
+--- a/rtl/key_output.sv
++++ b/rtl/key_output.sv
 @@ -183,7 +183,7 @@
      end else if (count_pending) begin
        rounds_low <= rounds_low_sum[3:0];

@@ -1,7 +1,7 @@
 deliberate test bug: block start leaves both counts at the last block's values
 
---- a/build/eco/src/rtl/key_output.sv
-+++ b/build/eco/src/rtl/key_output.sv
+--- a/rtl/key_output.sv
++++ b/rtl/key_output.sv
 @@ -176,10 +176,6 @@
        rounds_low <= 4'd0;
        rounds_high <= 16'd0;

@@ -1,7 +1,7 @@
 deliberate test bug: PASSED counts the failed positions instead of the passed ones
 
---- a/build/eco/src/rtl/key_output.sv
-+++ b/build/eco/src/rtl/key_output.sv
+--- a/rtl/key_output.sv
++++ b/rtl/key_output.sv
 @@ -160,7 +160,7 @@
  
    always_ff @(posedge clk) begin
