@@ -260,3 +260,82 @@ Found while building
        repair_design; no miss is left in the release run of 1.0. The
        channels' placement is unchanged.
      - sign-off electrical check, release run record in runs
+
+Release 1.1
+-----------
+
+The change that adds ``REVEAL_ROUNDS`` and ``PASSED`` was reviewed by reading
+the requirements, the specification, the interface and the RTL patch, by a
+reviewer who had no part in it. The cases worked were the count at a block's
+last status word, a block start right after a core reset, a read of 0x018 as
+its count moves and across a carry into the upper bits, a failed block's
+positions of causes 1, 2 and 3, both resets in mid-block, two status words in
+consecutive cycles, and the widest counts. Those showed no fault in the
+counting itself. The rows below are the faults that were shown, and the two
+that the ECO's trials found in the first RTL (runs/eco-1.1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E-1
+     - No case carries out of the low four bits of ``REVEAL_ROUNDS``: the
+       largest count in any case was 4, and the bench passed every run with
+       the carry into the upper bits lost.
+     - medium
+     - Case ``reveal_carry``: 34 rounds in one block, carries at 19 and 34,
+       one position failing with cause 1 after 15 rounds, ``key_out_ready``
+       at 60%.
+     - ``reveal``, and the planted fault ``carry_lost``
+   * - E-2
+     - The two planted faults of the counts no longer applied to the RTL
+       patch once the counter was split, so sign-off could not plant them.
+     - medium
+     - Both made again against the patch, and a third, ``carry_lost``,
+       added.
+     - sign-off faults check of the 1.1 configuration
+   * - E-3
+     - No case rewrites a position with rounds to cause 3, and none times
+       out after round 1, so the rules that a failed position keeps the
+       rounds it pinned, and reports k-1 after a timeout in round k, had no
+       test.
+     - low
+     - Case ``second_round_timeout`` (round 1 answered, round 2 withheld)
+       and the cause-3 positions of ``reveal_carry``. Every round field is
+       checked against its position's requests.
+     - ``reveal``, ``reveal_timeout``
+   * - E-4
+     - Icarus cannot compile the concurrent assertion that the first RTL
+       patch put in ``key_output``, so the four-state simulation of the
+       patched RTL cannot run.
+     - low
+     - An immediate assertion on a registered flag, which also takes
+       unknown values before the first reset as no count.
+     - ``make eco-four-state`` in CI
+   * - E-5
+     - The interface did not say which cycle a read samples, that the two
+       counts are read in separate transfers, or that the study's 40 and 159
+       rounds were rounds requested rather than pinned.
+     - low
+     - Interface and specification text.
+     - reading
+   * - E-6
+     - A 20-bit add in the cycle of the status word mapped to a ripple chain
+       of 38 levels: -5.65 ns at the slow corner after the patch.
+     - high
+     - The upper 16 bits take an increment registered a cycle ahead, which
+       holds because no count follows a count or a block start in the next
+       cycle (asserted in the RTL).
+     - sign-off slack check, ECO trial record
+   * - E-7
+     - ``key_out_ready`` arrives 3.1 ns into the cycle, and the acceptance of
+       the status word fed the counters directly: -1.82 ns.
+     - high
+     - The accepted status word is registered and the counts move a cycle
+       later, which the interface states.
+     - sign-off slack check, ``reveal`` (reads around each status word)

@@ -288,6 +288,77 @@ patches were tried one by one on the bench as it stands.
      - ``link_faults``
      - no ``key_out`` word within the watchdog
 
+Release 1.1
+-----------
+
+Release 1.1 runs the same bench with ``eco/reveal_counts/bench.patch`` applied
+(``make eco-source``, ``make eco-bench``). The model writes ``counts.hex``
+(``REVEAL_ROUNDS``, then ``PASSED``) for every block, and the bench adds these
+checks to the runs above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - run
+     - drives
+     - checks
+   * - every run
+     - as in 1.0
+     - At each block end both counts equal ``counts.hex``, or for a block cut
+       short, the counts of the status words the bench expects.
+   * - ``workload``, ``reveal``
+     - as in 1.0; ``reveal`` then runs case ``reveal_carry`` (N = 8, R = 2,
+       ``ROUND_LIMIT`` 15, one iteration a step and one after a round,
+       ``key_out_ready`` at 60%)
+     - Both counts read back to back while each position's words go out,
+       each value between the counts of the status words accepted before the
+       read and after its response. ``reveal_carry`` pins 34 rounds, with
+       carries out of the low four bits at 19 and 34, and position 4 fails
+       with cause 1 after 15 rounds. Every round field equals its position's
+       reveal requests, cause-3 positions included. The figure line is
+       followed by a line that states it is within 28,000.
+   * - ``reveal_timeout``
+     - as in 1.0, then case ``second_round_timeout``: round 1 of position 3
+       answered, round 2 withheld
+     - A position that times out in round k reports k-1 rounds, and position
+       2 keeps its round with cause 3. Counts 6 and 1 at the block end.
+   * - ``registers``
+     - reads and writes of 0x018 and 0x01C idle, in a block and after one
+     - Both read 0 after power-on. Writes get ERROR and change nothing. The
+       unmapped addresses tried are now 0x04C and 0x0FC.
+   * - ``core_reset``
+     - as in 1.0, then case ``lane_magnitude`` until position 0 (three
+       rounds) is out, ``rst_n`` alone again, and ``lane_magnitude`` once
+       more
+     - Both counts read 0 after each reset, first in the first hclk cycle
+       after the second release (ERROR allowed there), then with OKAY. The
+       blocks after the resets count from 0.
+   * - ``ahb_reset``
+     - the ``hresetn`` pulses start once position 0 is out
+     - After every other release the first address phase reads both counts,
+       within the bounds, and the block-end counts equal the model's.
+
+The faults of the counts are planted in the patched copy by ``make eco-fault``
+and listed in ``signoff/reveal_counts_faults.toml``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - fault
+     - caught by
+     - first symptom
+   * - ``passed_counts_failures``
+     - ``reveal``
+     - ``PASSED`` reads 0 where 1 is expected during the block
+   * - ``counts_kept_at_block_start``
+     - ``short_blocks``
+     - ``PASSED`` reads 3 at the second block's end, 2 expected
+   * - ``carry_lost``
+     - ``reveal``
+     - ``REVEAL_ROUNDS`` reads 3 during ``reveal_carry``, 19 expected
+
 Lane bench
 ----------
 

@@ -14,7 +14,7 @@ ECO_LOGS := $(ECO_FLOW)/logs
 ECO_PATCHES := $(sort $(wildcard eco/reveal_counts/*.patch))
 ECO_SOURCES := $(shell find rtl tb model tests -type f | sort) design.json
 
-.PHONY: eco-source eco-synth eco-patch eco-layout eco-gds eco-views eco-signoff eco-bench eco-frozen eco-four-state eco-fault
+.PHONY: eco-source eco-synth eco-patch eco-layout eco-gds eco-views eco-signoff eco-bench eco-frozen eco-four-state eco-fault eco-picture
 
 # Patched copy of the sources, with design.json naming it
 $(ECO_DIR)/source.sha: $(ECO_SOURCES) $(ECO_PATCHES) FORCE
@@ -183,3 +183,9 @@ eco-frozen: $(ECO_FLOW)/6_patch.odb
 	$(PYTHON) eco/frozen_table.py $(ECO_FLOW)/reports/6_patch_removed.txt $(ECO_FLOW)/reports/6_patch_registers.txt > $(ECO_DIR)/frozen.toml
 	@cmp -s $(ECO_DIR)/frozen.toml $(ECO_FROZEN) || \
 		{ echo "eco-frozen: $(ECO_FROZEN) is not what the patch gives; copy $(ECO_DIR)/frozen.toml over it"; exit 1; }
+
+# Picture of the patch's region on the 1.1 database
+eco-picture: $(ECO_FLOW)/final.odb
+	cd $(ECO_RUN) && $(PICTURE) eco/picture.tcl > build/flow/logs/picture.log 2>&1 || { tail -20 build/flow/logs/picture.log; exit 1; }
+	@grep '^patch region' $(ECO_LOGS)/picture.log
+	$(PALETTE) $(ECO_FLOW)/reports/eco_cells.png PNG8:doc/images/eco_cells.png
