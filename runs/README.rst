@@ -377,3 +377,29 @@ standard-cell area without the macros.
      - 0
      - 0
      - 1,121,163
+   * - :doc:`eco-1.1`, trials 1 to 3
+     - working tree after 423d5db, release build of 1.0
+     - 1.1 patch routed, first or second repair round stopped
+     - -5.653, -1.817, -0.455
+     - -50.387, -34.242, -6.978
+     - +0.052
+     -
+     -
+     - fanout 9 (trials 2 and 3)
+     - 228
+     -
+     - 0
+     -
+   * - :doc:`eco-1.1`, trial 4 and sign-off
+     - e313078, release build of 1.0 with the ECO
+     - 1.1 to GDS and views; whole sign-off run of the ECO's configuration, SIGNOFF PASS
+     - +0.439
+     - 0.000
+     - +0.052
+     - 0.41
+     - 0
+     - 0 / 0
+     - 228
+     -
+     - 0
+     - 1,128,012

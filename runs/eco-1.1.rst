@@ -112,3 +112,27 @@ repair rounds            stopped   stopped   stopped   clean
 
 Trial 1 stopped in the first round's setup repair, trial 2 in the first
 round's drive step and trial 3 in the second round's. The setup worst path of trial 4 is a new one, 0.2 ns short of 1.0's +0.644.
+
+Sign-off of the 1.1 database
+----------------------------
+
+``make eco-gds`` at e313078 redid only the synthesis, whose netlist came out
+unchanged, so the database of trial 4 is the one that commit builds. The
+views followed (``make eco-views``; the LEF equals 1.0's), and then the whole
+run of ``signoff/jaufen_ldpc_reveal_counts.toml --record``, from 00:00 to 01:17
+UTC beside other jobs (DRC alone took 63 minutes)::
+
+    PASS  frozen       7 of 7 items passed
+            note: placement: frozen.except allows 150 changes
+            note: clock_tree: frozen.except allows 58 changes
+    PASS  goals        5 of 5 items passed
+    figures: ... power_mw=113.48 period_ns=8.695 setup_slack_ns=0.43915 hold_slack_ns=0.05186 ...
+    SIGNOFF PASS jaufen_ldpc_reveal_counts: 32 passed; not applicable: levels, record
+
+The frozen figures were cells_added 524, cells_removed 150, cells_resized 0,
+cells_moved 0 and nets_rerouted 1,121. That is sign-off's count of nets whose
+wiring differs from 1.0's; the patch stage itself destroyed and routed 784. The
+own checks passed on the same database: scan shift through 16 chains, the
+four-state reset simulation, check-layout (clk skew 0.407, 0.217 and 0.151
+ns) and the feed points. This is not the release run of 1.1, which starts
+from a clean checkout and an empty build folder and has not been made.

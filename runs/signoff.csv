@@ -15,3 +15,19 @@ jaufen_ldpc,setup_slack_ns,0.643698
 jaufen_ldpc,synth_cells,47668
 jaufen_ldpc,timed_endpoints,42025
 jaufen_ldpc,wire_length_um,4.11091e+06
+jaufen_ldpc_reveal_counts,bench_cycles_per_position,24211
+jaufen_ldpc_reveal_counts,bench_iteration_stall_cycles,0
+jaufen_ldpc_reveal_counts,bench_row_group_cycles,40
+jaufen_ldpc_reveal_counts,cell_area_um2,1.12801e+06
+jaufen_ldpc_reveal_counts,core_area_um2,5.81307e+06
+jaufen_ldpc_reveal_counts,die_area_um2,5.91487e+06
+jaufen_ldpc_reveal_counts,excepted_endpoints,332
+jaufen_ldpc_reveal_counts,exceptions,16
+jaufen_ldpc_reveal_counts,hold_slack_ns,0.05186
+jaufen_ldpc_reveal_counts,max_delays_ns,48.695
+jaufen_ldpc_reveal_counts,period_ns,8.695
+jaufen_ldpc_reveal_counts,power_mw,113.483
+jaufen_ldpc_reveal_counts,setup_slack_ns,0.439146
+jaufen_ldpc_reveal_counts,synth_cells,47915
+jaufen_ldpc_reveal_counts,timed_endpoints,42310
+jaufen_ldpc_reveal_counts,wire_length_um,4.17135e+06

@@ -6,7 +6,8 @@ over a spatially coupled quasi-cyclic LDPC code in a five-position sliding
 window, asks Alice for punctured bits when a position fails its check, and
 hands the corrected key to privacy amplification. It is one flat block,
 `jaufen_ldpc`, in IHP SG13G2 at 115 MHz, with 32 check-node lanes and ten
-SRAM macros on an L-shaped outline.
+SRAM macros on an L-shaped outline. Release 1.1 adds two read-only registers,
+`REVEAL_ROUNDS` and `PASSED`, built as an ECO on the routed database of 1.0.
 
 <img src="doc/images/layout.png" alt="Routed jaufen_ldpc" width="560">
 
@@ -14,7 +15,8 @@ SRAM macros on an L-shaped outline.
 
 ## Status
 
-The block is **signed off**. Release 1.0 (doc/release-1.0.rst) is commit
+Release 1.0 is **signed off**; release 1.1 passed sign-off on a development
+build and awaits its release run (below). Release 1.0 (doc/release-1.0.rst) is commit
 eacf5a7: from a clean checkout with an empty build folder, `make signoff
 RECORD=1` built the flow to GDS and the views, and the whole `signoff` run
 ended SIGNOFF PASS (31 checks passed; frozen, levels and record not
@@ -83,9 +85,82 @@ RECORD=1` at eacf5a7) unless the source says otherwise:
 | scan chains | 16, one clock each | 16 shift through (15 on clk, 1 on hclk) | `make scan-shift` |
 | reset, no control output unknown | none unknown | 0 unknown values in 300 core and 133 host cycles | `make four-state-netlist` |
 
+## Release 1.1
+
+Software sets `PUNCTURED` and `MAGNITUDE` from the channel, and the reveal
+rounds a block spends are the quickest sign that the channel moved. Release
+1.1 makes them readable: `REVEAL_ROUNDS` (0x018) sums the round fields of the
+status words of the current or last block, and `PASSED` (0x01C) counts its
+positions output as passed (doc/interface.rst, doc/spec.rst *Block counts*).
+It is built as an ECO on 1.0's routed database, as the specification's
+*Release 1.1 ECO* describes. The 1.0 RTL, testbench and flow scripts are
+unchanged. The RTL, model, case and bench changes are patches in
+eco/reveal_counts, which make applies to a copy in build/eco/src. The patched
+RTL is synthesized with 1.0's settings and compared with 1.0's netlist
+register by register (58 registers added, 21 changed). The cones of those
+registers are copied into 1.0's final database, and the gates they replace are
+swept, with every start cell locked. Only the changed nets are routed again
+(runs/eco-1.1.rst).
+
+<img src="doc/images/eco_cells.png" alt="Cells of the 1.1 patch" width="360">
+
+*The patch's gates and buffers (magenta) and registers (yellow) beside the
+AHB crossing and the register file, over 1.0's cells, drawn by `make
+eco-picture` from the 1.1 database.*
+
+`signoff run signoff/jaufen_ldpc_reveal_counts.toml --record` on a
+development build ended **SIGNOFF PASS jaufen_ldpc_reveal_counts: 32 passed;
+not applicable: levels, record**, with frozen passing, and every own check
+passed on the 1.1 database (`make eco-signoff` runs them all). That run
+(00:00 to 01:17 UTC on 2026-12-27) used a copy of the release build of 1.0
+(eacf5a7), on which make built the ECO; at commit e313078 `make eco-gds`
+found only the synthesis to redo, and its netlist came out unchanged, so the
+1.1 database is the one that e313078's sources and scripts give. The release
+run of 1.1, from a clean checkout and an empty build folder followed by
+`--release`, has not been made yet.
+
+| target | limit | 1.0, release run | 1.1, development run |
+|---|---|---|---|
+| setup slack, every mode and corner | >= 0 | +0.644 ns | +0.439 ns (a new path) |
+| hold slack | >= 0 | +0.052 ns | +0.052 ns |
+| clk register skew, slow / typical / fast | 0.6 / 0.45 / 0.3 ns | 0.408 / 0.217 / 0.151 ns | 0.407 / 0.217 / 0.151 ns |
+| slew, capacitance, fanout | Liberty and SDC limits | no miss | no miss; worst slew 0.556 of 0.595 ns |
+| static IR drop, VDD / VSS | 3% | 0.160% / 0.107% | 0.160% / 0.107% |
+| power on the workload, typical | none | 113.1 mW | 113.5 mW |
+| placed cells, cell area | none | 58,052, 1,121,163 um2 | 58,428, 1,128,012 um2 |
+| logic cells at synthesis | about 32,000 | 37,838 | 38,066 |
+| throughput, cycles a position | 28,000 | 24,211 | 24,211 |
+| bench, gatesim, faults | all | 15, 22, 15 of 15, 22, 15 | 15, 22, 18 of 15, 22, 18 |
+| mutants, coverage | 26/30, 14/20, 90% | 28/30, 19/20; 97.4%, 97.3% | 28/30, 19/20; 97.5%, 97.3% |
+| cells_moved | 0 | | 0 |
+| cells_added | at most 878 | | 524 (381 cone gates, 58 registers, 85 buffers) |
+| cells_removed | | | 150 (swept gates and their diodes) |
+| nets_rerouted | at most 3,292 | | 1,121 |
+| LEF abstract | unchanged | views/jaufen_ldpc.lef | views/1.1/jaufen_ldpc.lef, equal to 1.0's |
+
+The scan chains shift through on the 1.1 database, chain 0 now holding 657
+registers, and the four-state reset simulation of its netlist and of the
+patched RTL leaves nothing unknown.
+
+To build either release from a clean checkout:
+
+    make signoff RECORD=1     # 1.0: flow to GDS, views, sign-off, own checks
+    make eco-signoff RECORD=1 # 1.1: 1.0's flow, the ECO, its views, sign-off, own checks
+    make                      # the 1.1 database and GDS only
+
 ## Open items
 
-Nothing is open in sign-off. Still open, outside it:
+Nothing is open in sign-off for either release, and signoff/pending is empty.
+Still open, outside it:
+
+* The release run of 1.1 (clean checkout, empty build folder, 1.0 and then
+  1.1 signed off, then `--release` on the ECO's configuration) has not been
+  made; the 1.1 figures above come from a development build.
+* 1.0's drive step (flow/eco_drive.tcl) stops on a fanout that is one over
+  its limit, whose slack OpenSTA leaves blank. No 1.0 round met one, and
+  1.0's scripts stay as released; the ECO's copy is mended by eco/flow.patch.
+* The ECO's register comparison selects the changed registers by simulation
+  (4,096 patterns); the proof of the result is sign-off's equivalence check.
 
 * The cell count is 37,845 logic cells against the planned 32,000 at 32
   lanes; LANES stays 32 for the reasons in runs/first-synthesis.rst.
@@ -138,9 +213,11 @@ command is
 
 which `.ci/run` calls. It checks the model's expected data against a fresh
 run of the model, runs the lane bench and the four-state reset simulation of
-the RTL, runs `signoff run ... --only lock,design,bench,coverage,mutants`, and
+the RTL, runs `signoff run ... --only lock,design,bench,coverage,mutants`,
 takes the flow through synthesis, scan stitching and placement, where it runs
-`signoff run ... --early` and the floorplan check.
+`signoff run ... --early` and the floorplan check, and then applies the 1.1
+patches and runs the four-state simulation of the patched RTL and the ECO
+configuration's `--only lock,design,bench`.
 
 | target | does |
 |---|---|
@@ -151,6 +228,8 @@ takes the flow through synthesis, scan stitching and placement, where it runs
 | `make pictures` | layout, clock tree and congestion pictures into doc/images |
 | `make stages` | the stage table of the flow (build/flow/reports/stages.txt) |
 | `make bench`, `make mutants` | `signoff run ... --only` the bench, coverage and mutants |
+| `make eco-source`, `eco-synth`, `eco-patch`, `eco-layout`, `eco-gds`, `eco-views` | release 1.1: the patched sources, their synthesis, the netlist difference, the ECO's database, GDS and views, in build/eco |
+| `make eco-signoff`, `eco-bench`, `eco-four-state`, `eco-frozen`, `eco-picture` | release 1.1: the whole sign-off and own checks, the bench, the RTL reset simulation, the [frozen] table's check, the picture |
 | `make model`, `make lane-bench`, `make four-state` | model data, lane bench, RTL reset simulation |
 
 ## Repository
@@ -166,6 +245,7 @@ takes the flow through synthesis, scan stitching and placement, where it runs
 | flow/ | Tcl flow by stage, driven by the Makefile |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, faults, IR feed points and the locked limits |
-| views/ | hand-off LEF and Liberty, written by flow/views.tcl |
+| views/ | hand-off LEF and Liberty of 1.0, and of 1.1 in views/1.1, written by flow/views.tcl |
+| eco/ | release 1.1: source and flow patches, the netlist difference and the patch stage |
 | doc/ | specification, interface, design review, test plan, integration notes |
 | runs/ | run table and records |
