@@ -4,12 +4,13 @@ routed database of the first into the second.
 
     netlist_diff.py OLD.v NEW.v PATCH.json REPORT.txt LIBERTY...
 
-Registers are matched by their output net, which synthesis names after the RTL signal. Each
-net gets a signature: the cell types and pins of its fan-in cone down to registers, ports,
-SRAM outputs and constants, with buffers passed through. A register whose input pins keep
-their signatures is unchanged. The patch holds the new registers, the cone gates that the old
-netlist lacks, and the pins to reconnect; a cone gate whose signature an old gate already has
-is taken from the database by that gate's name.
+Registers are matched by instance name, which synthesis takes from the RTL. Both netlists are
+simulated under one bit-parallel stimulus from the registers, SRAM outputs and input ports, and a
+register whose input pins keep their values in every pattern counts as unchanged. Flat synthesis
+gives unchanged logic new gates, so the cones are compared by value, not by structure. The patch
+holds the new registers, the cone gates to copy and the pins to reconnect. A cone net whose value
+and support an old gate's output already has is taken from that gate in the database. The
+selection rests on simulation; sign-off's equivalence check proves the patched database.
 """
 import hashlib
 import json
