@@ -33,9 +33,11 @@ A first release attempt at a6eb640 failed in seven checks because that
 step's new cells had names beginning with a digit, which are no Verilog
 identifiers; eacf5a7 renames them.
 
-CI (`.ci/run`, which calls `make ci`) passed on clean clones of e67b735 (21
-minutes) and of 2c7d4d4 (21 minutes); the commits after 2c7d4d4 change only
-documents, and the release run's `signoff` covers the whole flow.
+CI (`.ci/run`, which calls `make ci`, now with the 1.1 bench and the
+four-state run of the patched RTL) passed on a clean clone of 77f4818 with an
+empty HOME in 34 minutes, beside the sign-off run of 1.1. The later commits
+change documents, records and a docstring of eco/netlist_diff.py, which CI
+does not run.
 
 RTL freeze: **declared at commit 412e6f3**. Later RTL changes need a reason
 from a report, a review or a failing test, named in the commit. None was
