@@ -264,9 +264,9 @@ Found while building
 Release 1.1
 -----------
 
-The change that adds ``REVEAL_ROUNDS`` and ``PASSED`` was reviewed by reading
-the requirements, the specification, the interface and the RTL patch, by a
-reviewer who had no part in it. The cases worked were the count at a block's
+The change that adds ``REVEAL_ROUNDS`` and ``PASSED`` was reviewed apart from
+its writing, against the requirements, the specification, the interface and
+the RTL patch. The cases worked were the count at a block's
 last status word, a block start right after a core reset, a read of 0x018 as
 its count moves and across a carry into the upper bits, a failed block's
 positions of causes 1, 2 and 3, both resets in mid-block, two status words in
