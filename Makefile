@@ -135,31 +135,37 @@ $(BUILD)/eco.sha: $(ECO_INPUTS) FORCE
 
 # Two rounds: the second repairs what routing the first round's changes left. A round's route
 # runs again, up to eight times, while it stops on pins without access (flow/eco_route.tcl).
+# Both macros run in the folder whose build/flow holds the databases: the project's root for
+# 1.0, the ECO's run folder for 1.1 (eco/eco.mk).
 ECO_ROUTE_ATTEMPTS := 1 2 3 4 5 6 7 8
 
+define eco_route_attempts
+	for attempt in $(ECO_ROUTE_ATTEMPTS); do \
+		status=0; \
+		$(OPENROAD) flow/eco_route.tcl > build/flow/logs/$(1)_route$$attempt.log 2>&1 || status=$$?; \
+		[ $$status -eq 0 ] && break; \
+		if [ $$status -ne 3 ] || [ $$attempt = $(lastword $(ECO_ROUTE_ATTEMPTS)) ]; then \
+			tail -20 build/flow/logs/$(1)_route$$attempt.log; exit 1; \
+		fi; \
+	done; \
+	rm -f build/flow/$(1).unrouted.odb
+endef
+
 define eco_round
-	@start=$$(date +%s); export ECO_FROM=$(1) ECO_TO=$(2); \
-	rm -f $(BUILD)/$(2).unrouted.odb $(BUILD)/$(2).blocked_pins $(LOGS)/$(2)_route*.log; \
-	$(OPENROAD) flow/extract.tcl > $(LOGS)/$(2)_extract.log 2>&1 || { tail -20 $(LOGS)/$(2)_extract.log; exit 1; }; \
-	$(OPENROAD) flow/eco.tcl > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }; \
-	if [ -f $(BUILD)/$(2).unrouted.odb ]; then \
-		for attempt in $(ECO_ROUTE_ATTEMPTS); do \
-			status=0; \
-			$(OPENROAD) flow/eco_route.tcl > $(LOGS)/$(2)_route$$attempt.log 2>&1 || status=$$?; \
-			[ $$status -eq 0 ] && break; \
-			if [ $$status -ne 3 ] || [ $$attempt = $(lastword $(ECO_ROUTE_ATTEMPTS)) ]; then \
-				tail -20 $(LOGS)/$(2)_route$$attempt.log; exit 1; \
-			fi; \
-		done; \
-		rm -f $(BUILD)/$(2).unrouted.odb; \
+	@cd $(3) && start=$$(date +%s); export ECO_FROM=$(1) ECO_TO=$(2); \
+	rm -f build/flow/$(2).unrouted.odb build/flow/$(2).blocked_pins build/flow/logs/$(2)_route*.log; \
+	$(OPENROAD) flow/extract.tcl > build/flow/logs/$(2)_extract.log 2>&1 || { tail -20 build/flow/logs/$(2)_extract.log; exit 1; }; \
+	$(OPENROAD) flow/eco.tcl > build/flow/logs/$(2).log 2>&1 || { tail -20 build/flow/logs/$(2).log; exit 1; }; \
+	if [ -f build/flow/$(2).unrouted.odb ]; then \
+		$(call eco_route_attempts,$(2)); \
 	fi; \
-	echo $$(( $$(date +%s) - start )) > $(LOGS)/$(2).seconds
+	echo $$(( $$(date +%s) - start )) > build/flow/logs/$(2).seconds
 endef
 
 $(BUILD)/6_eco.odb: $(BUILD)/eco.sha | $(LOGS)
 	@rm -f $@ $(BUILD)/6_eco1.odb
-	$(call eco_round,6_route,6_eco1)
-	$(call eco_round,6_eco1,6_eco)
+	$(call eco_round,6_route,6_eco1,.)
+	$(call eco_round,6_eco1,6_eco,.)
 	@cat $(BUILD)/reports/6_eco1_routed_timing.txt $(BUILD)/reports/6_eco_routed_timing.txt
 
 eco: $(BUILD)/6_eco.odb
@@ -269,16 +275,21 @@ lane-bench: tb/cn_lane_tb.sv rtl/cn_lane.sv rtl/clock_gate.sv
 VIEWS := build/flow/views
 
 # Views are written from the database and GDS as they stand; make signoff builds them first.
+# The macro runs in the folder whose build/flow holds them, as eco_round does.
+define write_views
+	@mkdir -p $(1)/build/flow/views
+	cd $(1) && for corner in slow typ fast; do \
+		VIEW_CORNER=$$corner openroad -no_init -exit -threads $(THREADS) flow/views.tcl > build/flow/views/$$corner.log 2>&1 || { tail -20 build/flow/views/$$corner.log; exit 1; }; \
+	done
+	cp $(1)/build/flow/final.gds $(1)/build/flow/views/jaufen_ldpc.gds
+	@ls $(1)/build/flow/views
+endef
+
 views:
 	@for file in build/flow/final.odb build/flow/final.gds; do \
 		test -f $$file || { echo "views: no $$file; run make gds first" >&2; exit 1; }; \
 	done
-	@mkdir -p $(VIEWS)
-	for corner in slow typ fast; do \
-		VIEW_CORNER=$$corner openroad -no_init -exit -threads $(THREADS) flow/views.tcl > $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
-	done
-	cp build/flow/final.gds $(VIEWS)/jaufen_ldpc.gds
-	@ls $(VIEWS)
+	$(call write_views,.)
 
 # Liberty arcs of the views against the flat block's own timing, a session a corner
 compare-views:

@@ -85,24 +85,13 @@ ECO_PATCH_INPUTS := $(ECO_FLOW)/patch.json $(BUILD)/final.odb eco/apply_patch.tc
 $(ECO_FLOW)/patch.sha: $(ECO_PATCH_INPUTS) FORCE
 	$(call stamp,$(ECO_PATCH_INPUTS))
 
-define eco_route_rounds
-	for attempt in $(ECO_ROUTE_ATTEMPTS); do \
-		status=0; \
-		$(OPENROAD) flow/eco_route.tcl > build/flow/logs/$(1)_route$$attempt.log 2>&1 || status=$$?; \
-		[ $$status -eq 0 ] && break; \
-		if [ $$status -ne 3 ] || [ $$attempt = $(lastword $(ECO_ROUTE_ATTEMPTS)) ]; then \
-			tail -20 build/flow/logs/$(1)_route$$attempt.log; exit 1; \
-		fi; \
-	done; \
-	rm -f build/flow/$(1).unrouted.odb
-endef
 
 $(ECO_FLOW)/6_patch.odb: $(ECO_FLOW)/patch.sha
 	@rm -f $@ $(ECO_FLOW)/6_patch.blocked_pins
 	ln -sfn $(CURDIR)/$(BUILD)/final.odb $(ECO_FLOW)/start.odb
 	cd $(ECO_RUN) && start=$$(date +%s) && export ECO_FROM=start ECO_TO=6_patch ECO_PATCH=build/flow/patch.json ECO_START_CHAINS=$(CURDIR)/$(BUILD)/reports/scan_chains.txt && \
 	$(OPENROAD) eco/apply_patch.tcl > build/flow/logs/6_patch.log 2>&1 || { tail -20 build/flow/logs/6_patch.log; exit 1; }; \
-	$(call eco_route_rounds,6_patch); \
+	$(call eco_route_attempts,6_patch); \
 	echo $$(( $$(date +%s) - start )) > build/flow/logs/6_patch.seconds
 
 ECO_ROUND_INPUTS := $(ECO_FLOW)/6_patch.odb $(SETTINGS) flow/lib.tcl flow/report.tcl flow/extract.tcl \
@@ -111,19 +100,10 @@ ECO_ROUND_INPUTS := $(ECO_FLOW)/6_patch.odb $(SETTINGS) flow/lib.tcl flow/report
 $(ECO_FLOW)/eco.sha: $(ECO_ROUND_INPUTS) FORCE
 	$(call stamp,$(ECO_ROUND_INPUTS))
 
-define eco_run_round
-	cd $(ECO_RUN) && start=$$(date +%s) && export ECO_FROM=$(1) ECO_TO=$(2) && \
-	rm -f build/flow/$(2).unrouted.odb build/flow/$(2).blocked_pins && \
-	{ $(OPENROAD) flow/extract.tcl > build/flow/logs/$(2)_extract.log 2>&1 || { tail -20 build/flow/logs/$(2)_extract.log; exit 1; }; } && \
-	{ $(OPENROAD) flow/eco.tcl > build/flow/logs/$(2).log 2>&1 || { tail -20 build/flow/logs/$(2).log; exit 1; }; } && \
-	if [ -f build/flow/$(2).unrouted.odb ]; then $(call eco_route_rounds,$(2)); fi && \
-	echo $$(( $$(date +%s) - start )) > build/flow/logs/$(2).seconds
-endef
-
 $(ECO_FLOW)/6_eco.odb: $(ECO_FLOW)/eco.sha
 	@rm -f $@ $(ECO_FLOW)/6_eco1.odb
-	$(call eco_run_round,6_patch,6_eco1)
-	$(call eco_run_round,6_eco1,6_eco)
+	$(call eco_round,6_patch,6_eco1,$(ECO_RUN))
+	$(call eco_round,6_eco1,6_eco,$(ECO_RUN))
 	@cat $(ECO_FLOW)/reports/6_eco1_routed_timing.txt $(ECO_FLOW)/reports/6_eco_routed_timing.txt
 
 # Final database, DEF, routed timing and GDS
@@ -144,13 +124,7 @@ eco-gds: $(ECO_FLOW)/final.gds
 
 # Hand-off views of 1.1, a session a corner
 eco-views: $(ECO_FLOW)/final.gds
-	@mkdir -p $(ECO_FLOW)/views
-	cd $(ECO_RUN) && for corner in slow typ fast; do \
-		VIEW_CORNER=$$corner openroad -no_init -exit -threads $(THREADS) flow/views.tcl > build/flow/views/$$corner.log 2>&1 \
-			|| { tail -20 build/flow/views/$$corner.log; exit 1; }; \
-	done
-	cp $(ECO_FLOW)/final.gds $(ECO_FLOW)/views/jaufen_ldpc.gds
-	@ls $(ECO_FLOW)/views
+	$(call write_views,$(ECO_RUN))
 
 # Sign-off of 1.1 and the project's own checks on its database
 ECO_CONFIG := signoff/jaufen_ldpc_reveal_counts.toml
