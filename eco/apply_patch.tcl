@@ -75,14 +75,6 @@ proc load_count {net} {
     return $count
 }
 
-proc signal_loads {net} {
-    set count [llength [$net getBTerms]]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} { incr count }
-    }
-    return $count
-}
-
 # A signal's nets: the driver's own and those behind buffers, which carry the same value
 proc equivalent_nets {net} {
     set nets [list $net]
@@ -452,16 +444,7 @@ foreach name [lsort [array names flop_inst]] {
 }
 
 # Scan: the new registers stitched in order of place ahead of the nearest register of a clk chain
-set total_x 0
-set total_y 0
-foreach name [array names flop_inst] {
-    lassign [center $flop_inst($name)] x y
-    set total_x [expr {$total_x + $x}]
-    set total_y [expr {$total_y + $y}]
-}
-set count [array size flop_inst]
-set middle [list [expr {$total_x / $count}] [expr {$total_y / $count}]]
-set next_flop [nearest_scan_flop $middle]
+set next_flop [nearest_scan_flop [mean_place [lmap name [array names flop_inst] {$flop_inst($name) findITerm Q}]]]
 set chain_in [[$next_flop findITerm SCD] getNet]
 puts "new registers stitched ahead of [$next_flop getName]"
 
@@ -683,7 +666,7 @@ check_placement
 global_connect
 
 set channel [open $report_dir/${target_stage}_patch.txt w]
-puts $channel "cells_added [llength $cell_list]"
+puts $channel "cone_gates_added [llength $cell_list]"
 puts $channel "registers_added [llength $flop_list]"
 puts $channel "pins_reconnected [llength $change_list]"
 puts $channel "buffers_added [expr {$eco(split_count) + $eco(buffer_count)}]"

@@ -253,6 +253,9 @@ def main():
     new = Netlist(new_path, library)
 
     # Registers, SRAM inputs and output ports, compared by their values under one stimulus
+    def values_differ(nets, old_nets):
+        return [new.simulate(net, stimulus) for net in nets] != [old.simulate(net, stimulus) for net in old_nets]
+
     changed = {}
     added = []
     removed = sorted(set(old.registers) - set(new.registers))
@@ -267,7 +270,7 @@ def main():
         for pin, nets in sorted(pins.items()):
             if pin in new.outputs[cell]:
                 continue
-            if [new.simulate(net, stimulus) for net in nets] != [old.simulate(net, stimulus) for net in old_pins[pin]]:
+            if values_differ(nets, old_pins[pin]):
                 changed.setdefault(key, []).append(pin)
     other = []
     for port, direction in sorted(new.ports.items()):
@@ -279,8 +282,7 @@ def main():
             for pin, nets in sorted(pins.items()):
                 if pin in new.outputs[cell]:
                     continue
-                if pin not in old_pins or \
-                        [new.simulate(net, stimulus) for net in nets] != [old.simulate(net, stimulus) for net in old_pins[pin]]:
+                if pin not in old_pins or values_differ(nets, old_pins[pin]):
                     other.append(f'{name}/{pin}')
     if other:
         raise SystemExit('the change reaches more than registers, which this patch cannot carry: ' + ', '.join(other))
