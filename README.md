@@ -36,8 +36,9 @@ identifiers; eacf5a7 renames them.
 CI (`.ci/run`, which calls `make ci`, now with the 1.1 bench and the
 four-state run of the patched RTL) passed on a clean clone of 77f4818 with an
 empty HOME in 34 minutes, beside the sign-off run of 1.1. The later commits
-change documents, records and a docstring of eco/netlist_diff.py, which CI
-does not run.
+change documents and records, the ECO scripts (which CI does not run), and
+the Makefile's ECO-round and views macros, whose commands `make -n` shows
+unchanged for 1.0.
 
 RTL freeze: **declared at commit 412e6f3**. Later RTL changes need a reason
 from a report, a review or a failing test, named in the commit. None was
@@ -117,7 +118,9 @@ passed on the 1.1 database (`make eco-signoff` runs them all). That run
 (00:00 to 01:17 UTC on 2026-12-27) used a copy of the release build of 1.0
 (eacf5a7), on which make built the ECO; at commit e313078 `make eco-gds`
 found only the synthesis to redo, and its netlist came out unchanged, so the
-1.1 database is the one that e313078's sources and scripts give. The release
+1.1 database is the one that e313078's sources and scripts give. At ebf0ab9,
+after a clean-up of the ECO scripts, the patch stage and everything after it
+were built again and gave a byte-identical DEF. The release
 run of 1.1, from a clean checkout and an empty build folder followed by
 `--release`, has not been made yet.
 
