@@ -403,3 +403,29 @@ standard-cell area without the macros.
      -
      - 0
      - 1,128,012
+   * - :doc:`release-1.1`, 1.0
+     - clean checkout of e2c22af, 412e6f3 RTL
+     - whole sign-off run of 1.0; SIGNOFF PASS
+     - +0.644
+     - 0.000
+     - +0.052
+     - 0.41
+     - 0
+     - 0 / 0
+     - 228
+     - 0
+     - 0
+     - 1,121,163
+   * - :doc:`release-1.1`, 1.1
+     - the same build, with the ECO
+     - whole sign-off run of the ECO's configuration and ``--release``; SIGNOFF PASS
+     - +0.439
+     - 0.000
+     - +0.052
+     - 0.41
+     - 0
+     - 0 / 0
+     - 228
+     -
+     - 0
+     - 1,128,012

@@ -134,5 +134,6 @@ cells_moved 0 and nets_rerouted 1,121. That is sign-off's count of nets whose
 wiring differs from 1.0's; the patch stage itself destroyed and routed 784. The
 own checks passed on the same database: scan shift through 16 chains, the
 four-state reset simulation, check-layout (clk skew 0.407, 0.217 and 0.151
-ns) and the feed points. This is not the release run of 1.1, which starts
-from a clean checkout and an empty build folder and has not been made.
+ns) and the feed points. This was not the release run of 1.1, which started
+from a clean checkout and an empty build folder and gave the same database
+(:doc:`release-1.1`).

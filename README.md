@@ -15,9 +15,11 @@ SRAM macros on an L-shaped outline. Release 1.1 adds two read-only registers,
 
 ## Status
 
-Release 1.0 is **signed off**; release 1.1 passed sign-off on a development
-build and awaits its release run (below). Release 1.0 (doc/release-1.0.rst) is commit
-eacf5a7: from a clean checkout with an empty build folder, `make signoff
+Releases 1.0 and 1.1 are **signed off**. The release run of 1.1
+(runs/release-1.1.rst, doc/release-1.1.rst) started from a clean clone of
+e2c22af with an empty build folder. It rebuilt and signed off 1.0 with every
+figure of 1.0's own release run, then built the ECO and signed off 1.1
+(below). Release 1.0 (doc/release-1.0.rst) is commit eacf5a7: from a clean checkout with an empty build folder, `make signoff
 RECORD=1` built the flow to GDS and the views, and the whole `signoff` run
 ended SIGNOFF PASS (31 checks passed; frozen, levels and record not
 applicable), with every own check passing (runs/release-1.0.rst, figures in
@@ -33,12 +35,9 @@ A first release attempt at a6eb640 failed in seven checks because that
 step's new cells had names beginning with a digit, which are no Verilog
 identifiers; eacf5a7 renames them.
 
-CI (`.ci/run`, which calls `make ci`, now with the 1.1 bench and the
-four-state run of the patched RTL) passed on a clean clone of 77f4818 with an
-empty HOME in 34 minutes, beside the sign-off run of 1.1. The later commits
-change documents and records, the ECO scripts (which CI does not run), and
-the Makefile's ECO-round and views macros, whose commands `make -n` shows
-unchanged for 1.0.
+CI (`.ci/run`, which calls `make ci`, with the 1.1 bench and the four-state
+run of the patched RTL) passed on a clean clone of e2c22af with an empty HOME
+in 32 minutes. Later commits change only documents and run records.
 
 RTL freeze: **declared at commit 412e6f3**. Later RTL changes need a reason
 from a report, a review or a failing test, named in the commit. None was
@@ -111,20 +110,17 @@ swept, with every start cell locked. Only the changed nets are routed again
 AHB crossing and the register file, over 1.0's cells, drawn by `make
 eco-picture` from the 1.1 database.*
 
-`signoff run signoff/jaufen_ldpc_reveal_counts.toml --record` on a
-development build ended **SIGNOFF PASS jaufen_ldpc_reveal_counts: 32 passed;
-not applicable: levels, record**, with frozen passing, and every own check
-passed on the 1.1 database (`make eco-signoff` runs them all). That run
-(00:00 to 01:17 UTC on 2026-12-27) used a copy of the release build of 1.0
-(eacf5a7), on which make built the ECO; at commit e313078 `make eco-gds`
-found only the synthesis to redo, and its netlist came out unchanged, so the
-1.1 database is the one that e313078's sources and scripts give. At ebf0ab9,
-after a clean-up of the ECO scripts, the patch stage and everything after it
-were built again and gave a byte-identical DEF. The release
-run of 1.1, from a clean checkout and an empty build folder followed by
-`--release`, has not been made yet.
+In the release run of 1.1 (clean clone of e2c22af, empty build folder,
+02:56 to 06:45 UTC on 2026-12-27), `make signoff RECORD=1` gave SIGNOFF
+PASS for 1.0, and `make eco-signoff RECORD=1` then gave **SIGNOFF PASS
+jaufen_ldpc_reveal_counts: 32 passed; not applicable: levels, record**, with
+frozen passing and every own check passing on the 1.1 database. `signoff run
+signoff/jaufen_ldpc_reveal_counts.toml --release` on the same build gave
+SIGNOFF PASS too (33 passed, record 18 of 18). The 1.1 database of the release run has a final DEF
+byte-identical to that of the development build that first passed, and the
+figures below are the release run's for both releases.
 
-| target | limit | 1.0, release run | 1.1, development run |
+| target | limit | 1.0 | 1.1 |
 |---|---|---|---|
 | setup slack, every mode and corner | >= 0 | +0.644 ns | +0.439 ns (a new path) |
 | hold slack | >= 0 | +0.052 ns | +0.052 ns |
@@ -158,17 +154,14 @@ To build either release from a clean checkout:
 Nothing is open in sign-off for either release, and signoff/pending is empty.
 Still open, outside it:
 
-* The release run of 1.1 (clean checkout, empty build folder, 1.0 and then
-  1.1 signed off, then `--release` on the ECO's configuration) has not been
-  made; the 1.1 figures above come from a development build.
 * 1.0's drive step (flow/eco_drive.tcl) stops on a fanout that is one over
   its limit, whose slack OpenSTA leaves blank. No 1.0 round met one, and
   1.0's scripts stay as released; the ECO's copy is mended by eco/flow.patch.
 * The ECO's register comparison selects the changed registers by simulation
   (4,096 patterns); the proof of the result is sign-off's equivalence check.
 
-* The cell count is 37,845 logic cells against the planned 32,000 at 32
-  lanes; LANES stays 32 for the reasons in runs/first-synthesis.rst.
+* The cell count is 37,838 logic cells in 1.0 and 38,066 in 1.1 (sign-off's
+  count, buffers and ties aside) against the planned 32,000 at 32 lanes; LANES stays 32 for the reasons in runs/first-synthesis.rst.
 * Decoding collapses between 1% and 1.5% QBER with the five-position window
   (runs/operating-range.rst, doc/integration.rst). No QBER target is stated.
 * Mutants that survive: 14 and 91 (an SRAM's read enable stuck while it
