@@ -19,12 +19,13 @@ Releases 1.0 and 1.1 are **signed off**. The release run of 1.1
 (runs/release-1.1.rst, doc/release-1.1.rst) started from a clean clone of
 e2c22af with an empty build folder. It rebuilt and signed off 1.0 with every
 figure of 1.0's own release run, then built the ECO and signed off 1.1
-(below). Release 1.0 (doc/release-1.0.rst) is commit eacf5a7: from a clean checkout with an empty build folder, `make signoff
-RECORD=1` built the flow to GDS and the views, and the whole `signoff` run
-ended SIGNOFF PASS (31 checks passed; frozen, levels and record not
-applicable), with every own check passing (runs/release-1.0.rst, figures in
-runs/signoff.csv). The pending list is empty. `signoff run ... --release`
-on the same build then gave SIGNOFF PASS too (32 passed, record within 2%).
+(below). Release 1.0 (doc/release-1.0.rst) is commit eacf5a7: from a clean
+checkout with an empty build folder, `make signoff RECORD=1` built the flow to
+GDS and the views, and the whole `signoff` run ended SIGNOFF PASS (31 checks
+passed; frozen, levels and record not applicable), with every own check
+passing (runs/release-1.0.rst, figures in runs/signoff.csv). The pending list
+is empty. `signoff run ... --release` on the same build then gave SIGNOFF PASS
+too (32 passed, record within 2%).
 
 The electrical class, the last one open after the closing run (29 slew
 misses), was closed by its third attempt: the ECO rounds now size and buffer
