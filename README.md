@@ -37,8 +37,9 @@ step's new cells had names beginning with a digit, which are no Verilog
 identifiers; eacf5a7 renames them.
 
 CI (`.ci/run`, which calls `make ci`, with the 1.1 bench and the four-state
-run of the patched RTL) passed on a clean clone of e2c22af with an empty HOME
-in 32 minutes. Later commits change only documents and run records.
+run of the patched RTL) passed on a clean clone of f8b4ee7, the release
+records on e2c22af, with an empty HOME in 33 minutes. Later commits change
+only this README.
 
 RTL freeze: **declared at commit 412e6f3**. Later RTL changes need a reason
 from a report, a review or a failing test, named in the commit. None was
