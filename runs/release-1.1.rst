@@ -54,7 +54,7 @@ The stages of the ECO repeated those of the development build
     hold_wns_ns 0.052
     no violation after routing, the routed database stands
 
-The patch stage took 948 s and the two repair rounds 80 and 76 s. Neither
+The patch stage took 948 s and the two repair rounds 76 and 80 s. Neither
 round changed anything.
 
 1.1
@@ -120,7 +120,8 @@ nets_rerouted                          -                           1,121 (bound 
 The setup path of 1.1 is a new one, from the registered status word
 ``control.key_outlet.count_passed`` through the patch's increment to
 ``positions_passed[13]``, with 0.44 ns to spare. 1.0's worst path, from
-``key_out_ready`` to ``block_done``, is unchanged.
+``key_out_ready`` to ``block_done``, reads +0.67 ns in the flow's final
+report of 1.1 against +0.69 ns in 1.0's (route_setup_slow.txt).
 
 Own checks on the 1.1 database
 ------------------------------

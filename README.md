@@ -37,9 +37,9 @@ step's new cells had names beginning with a digit, which are no Verilog
 identifiers; eacf5a7 renames them.
 
 CI (`.ci/run`, which calls `make ci`, with the 1.1 bench and the four-state
-run of the patched RTL) passed on a clean clone of f8b4ee7, the release
-records on e2c22af, with an empty HOME in 33 minutes. Later commits change
-only this README.
+run of the patched RTL) passed with an empty HOME on a clean clone of
+f8b4ee7 in 33 minutes. Commits after e2c22af, on which the release run of 1.1
+was made, change only documents and run records.
 
 RTL freeze: **declared at commit 412e6f3**. Later RTL changes need a reason
 from a report, a review or a failing test, named in the commit. None was
@@ -112,15 +112,15 @@ swept, with every start cell locked. Only the changed nets are routed again
 AHB crossing and the register file, over 1.0's cells, drawn by `make
 eco-picture` from the 1.1 database.*
 
-In the release run of 1.1 (clean clone of e2c22af, empty build folder,
-02:56 to 06:45 UTC on 2026-12-27), `make signoff RECORD=1` gave SIGNOFF
-PASS for 1.0, and `make eco-signoff RECORD=1` then gave **SIGNOFF PASS
+In the release run of 1.1 (clean clone of e2c22af, empty build folder, 02:56
+to 06:45 UTC on 2026-12-27), `make signoff RECORD=1` gave SIGNOFF PASS for
+1.0, and `make eco-signoff RECORD=1` then gave **SIGNOFF PASS
 jaufen_ldpc_reveal_counts: 32 passed; not applicable: levels, record**, with
 frozen passing and every own check passing on the 1.1 database. `signoff run
 signoff/jaufen_ldpc_reveal_counts.toml --release` on the same build gave
-SIGNOFF PASS too (33 passed, record 18 of 18). The 1.1 database of the release run has a final DEF
-byte-identical to that of the development build that first passed, and the
-figures below are the release run's for both releases.
+SIGNOFF PASS too (33 passed, record 18 of 18). The 1.1 database of the release
+run has a final DEF byte-identical to that of the development build that first
+passed, and the figures below are the release run's for both releases.
 
 | target | limit | 1.0 | 1.1 |
 |---|---|---|---|
@@ -163,7 +163,8 @@ Still open, outside it:
   (4,096 patterns); the proof of the result is sign-off's equivalence check.
 
 * The cell count is 37,838 logic cells in 1.0 and 38,066 in 1.1 (sign-off's
-  count, buffers and ties aside) against the planned 32,000 at 32 lanes; LANES stays 32 for the reasons in runs/first-synthesis.rst.
+  count, buffers and ties aside) against the planned 32,000 at 32 lanes; LANES
+  stays 32 for the reasons in runs/first-synthesis.rst.
 * Decoding collapses between 1% and 1.5% QBER with the five-position window
   (runs/operating-range.rst, doc/integration.rst). No QBER target is stated.
 * Mutants that survive: 14 and 91 (an SRAM's read enable stuck while it
