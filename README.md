@@ -153,7 +153,7 @@ To build either release from a clean checkout:
 
 ## Open items
 
-Nothing is open in sign-off for either release, and signoff/pending is empty.
+Nothing is open in sign-off for either release, and the pending list (tb/pending) is empty.
 Still open, outside it:
 
 * 1.0's drive step (flow/eco_drive.tcl) stops on a fanout that is one over
