@@ -163,3 +163,8 @@ set drive(reach) 50
 # feed points are their crossings with the block's TopMetal1 straps of the same net.
 set feed(pitch) 151.2
 set feed(offset) 37.8
+
+# Release 1.2, the low-power derivative, runs the same stages with its own settings on top
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) eq "lp"} {
+    source flow/settings_lp.tcl
+}
