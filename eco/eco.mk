@@ -3,8 +3,8 @@
 #
 # The patches in eco/reveal_counts apply to a copy of the sources in build/eco/src, which the ECO's
 # sign-off configuration names. The ECO's stages run in build/eco/run, where constraints/ and eco/
-# link to the project's own, flow/ is a copy of 1.0's stage scripts with eco/flow.patch applied,
-# and build/flow holds the ECO's databases.
+# link to the project's own, flow/ is a copy of the project's stage scripts, and build/flow holds
+# the ECO's databases.
 
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
@@ -37,18 +37,18 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/source.sha
 
 eco-source: $(ECO_SRC)/design.json
 
-# Run folder of the ECO's stages, with a copy of the flow scripts that eco/flow.patch mends
+# Run folder of the ECO's stages
+# flow/ is copied, not linked, so that the stamp also renews a run folder that holds an older copy
 ECO_FLOW_FILES := $(sort $(wildcard flow/*))
 
-$(ECO_DIR)/flow.sha: $(ECO_FLOW_FILES) eco/flow.patch FORCE
+$(ECO_DIR)/flow.sha: $(ECO_FLOW_FILES) FORCE
 	@mkdir -p $(ECO_DIR)
-	$(call stamp,$(ECO_FLOW_FILES) eco/flow.patch)
+	$(call stamp,$(ECO_FLOW_FILES))
 
 $(ECO_RUN)/flow/eco.tcl: $(ECO_DIR)/flow.sha
 	@mkdir -p $(ECO_RUN)
 	rm -rf $(ECO_RUN)/flow
 	cp -r flow $(ECO_RUN)/flow
-	patch -p1 -s -d $(ECO_RUN) < eco/flow.patch
 
 $(ECO_FLOW)/macros.tcl: $(BUILD)/macros.tcl $(ECO_RUN)/flow/eco.tcl
 	@mkdir -p $(ECO_LOGS) $(ECO_FLOW)/reports
@@ -80,7 +80,7 @@ eco-patch: $(ECO_FLOW)/patch.json
 
 # Patch and its incremental route on 1.0's final database, then two repair rounds as 1.0's ECO
 ECO_PATCH_INPUTS := $(ECO_FLOW)/patch.json $(BUILD)/final.odb eco/apply_patch.tcl $(SETTINGS) flow/lib.tcl \
-	flow/report.tcl flow/eco_route.tcl eco/flow.patch $(SDC)
+	flow/report.tcl flow/eco_route.tcl $(SDC)
 
 $(ECO_FLOW)/patch.sha: $(ECO_PATCH_INPUTS) FORCE
 	$(call stamp,$(ECO_PATCH_INPUTS))
@@ -95,7 +95,7 @@ $(ECO_FLOW)/6_patch.odb: $(ECO_FLOW)/patch.sha
 	echo $$(( $$(date +%s) - start )) > build/flow/logs/6_patch.seconds
 
 ECO_ROUND_INPUTS := $(ECO_FLOW)/6_patch.odb $(SETTINGS) flow/lib.tcl flow/report.tcl flow/extract.tcl \
-	flow/eco.tcl flow/eco_drive.tcl flow/eco_route.tcl eco/flow.patch $(SDC)
+	flow/eco.tcl flow/eco_drive.tcl flow/eco_route.tcl $(SDC)
 
 $(ECO_FLOW)/eco.sha: $(ECO_ROUND_INPUTS) FORCE
 	$(call stamp,$(ECO_ROUND_INPUTS))
