@@ -18,7 +18,7 @@ remove_buffers
 # Chains are stitched after global placement.
 scan_replace
 
-# Outline from the netlist's area
+# Cell area of the netlist
 set cell_area 0.0
 set macro_area 0.0
 set logic_cells 0
@@ -36,53 +36,35 @@ foreach inst [[block] getInsts] {
     }
 }
 
-# Until the RTL is complete, the planned cell area sizes the outline
-if {$logic_cells >= $floorplan(planned_logic_cells) / 2} {
-    set area_source netlist
-    set sized_cell_area $cell_area
-} else {
-    set area_source estimate
-    set sized_cell_area $floorplan(estimated_cell_area)
-}
-
-set core_area [expr {($sized_cell_area + $macro_area) / $floorplan(utilization)}]
-set bounding_area [expr {$core_area / 0.75}]
-set x_step [expr {2 * $site_width}]
-set y_step [expr {2 * $row_height}]
-set core_width [expr {ceil(sqrt($bounding_area / $floorplan(aspect)) / $x_step) * $x_step}]
-set core_height [expr {ceil($core_width * $floorplan(aspect) / $y_step) * $y_step}]
-if {$core_height / 2 < $floorplan(min_arm_height)} {
-    set core_height [expr {ceil(2 * $floorplan(min_arm_height) / $y_step) * $y_step}]
-}
-set core_area [expr {0.75 * $core_width * $core_height}]
-
-set x0 $floorplan(margin_x)
-set y0 $floorplan(margin_y)
-set x1 [expr {$x0 + $core_width / 2}]
-set y1 [expr {$y0 + $core_height / 2}]
-set x2 [expr {$x0 + $core_width}]
-set y2 [expr {$y0 + $core_height}]
-set core_polygon [lmap value [list $x0 $y0  $x2 $y0  $x2 $y1  $x1 $y1  $x1 $y2  $x0 $y2] {format %.3f $value}]
-set die_x [expr {$x2 + $x0}]
-set die_y [expr {$y2 + $y0}]
-set notch_x [expr {$x1 + $x0}]
-set notch_y [expr {$y1 + $y0}]
-set die_polygon [lmap value [list 0 0  $die_x 0  $die_x $notch_y  $notch_x $notch_y  $notch_x $die_y  0 $die_y] {format %.3f $value}]
+# The frozen outline, and the netlist's utilization on it
+source flow/outline.tcl
+set die_polygon $outline(die_polygon)
+set core_polygon $outline(core_polygon)
+lassign $core_polygon x0 y0 x2 - - y1 x1 - - y2
+set core_width [expr {$x2 - $x0}]
+set core_height [expr {$y2 - $y0}]
+set core_area [expr {$core_width * $core_height - ($x2 - $x1) * ($y2 - $y1)}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
 
 set channel [open $build_dir/outline.txt w]
-puts $channel "area_source $area_source"
+puts $channel "area_source netlist"
 puts $channel [format "netlist_cell_area_um2 %.1f" $cell_area]
-puts $channel [format "sized_cell_area_um2 %.1f" $sized_cell_area]
+puts $channel [format "sized_cell_area_um2 %.1f" $cell_area]
 puts $channel [format "macro_area_um2 %.1f" $macro_area]
 puts $channel [format "logic_cells %d" $logic_cells]
 puts $channel [format "core_width_um %.2f" $core_width]
 puts $channel [format "core_height_um %.2f" $core_height]
 puts $channel [format "core_area_um2 %.1f" $core_area]
-puts $channel [format "utilization %.4f" [expr {($sized_cell_area + $macro_area) / $core_area}]]
+puts $channel [format "utilization %.4f" $utilization]
 puts $channel "core_polygon $core_polygon"
 puts $channel "die_polygon $die_polygon"
 close $channel
-puts "outline from the $area_source: core $core_width x $core_height um, L core [format %.0f $core_area] um2"
+
+lassign $outline(utilization_band) low high
+if {$utilization < $low || $utilization > $high} {
+    error [format "utilization %.4f on the frozen outline is outside %.2f to %.2f" $utilization $low $high]
+}
+puts [format "frozen outline: core %.2f x %.2f um, L core %.0f um2, utilization %.4f" $core_width $core_height $core_area $utilization]
 
 initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site $site
 

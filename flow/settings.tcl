@@ -34,15 +34,8 @@ set synth(buffer_cells) {sg13g2_buf_*}
 set synth(tie_cells) {sg13g2_tiehi sg13g2_tielo}
 
 # Floorplan
-# The core is an L, the bounding core less its northeast quarter.
-set floorplan(utilization) 0.52
-set floorplan(aspect) 0.925
-set floorplan(margin_x) 9.60
-set floorplan(margin_y) 11.34
+# The outline is frozen in flow/outline.tcl. An arm must hold a column of four SRAMs and two channels.
 set floorplan(min_arm_height) 1050
-# Used until the netlist carries at least half of the planned logic
-set floorplan(planned_logic_cells) 32000
-set floorplan(estimated_cell_area) 730000
 
 # Macros
 set macros(posterior) {u_posterior_0 u_posterior_1 u_posterior_2 u_posterior_3}

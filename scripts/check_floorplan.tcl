@@ -30,6 +30,12 @@ proc overlaps {a b} {
     return [expr {$ax0 < $bx1 - 1e-6 && $bx0 < $ax1 - 1e-6 && $ay0 < $by1 - 1e-6 && $by0 < $ay1 - 1e-6}]
 }
 
+proc outline_points_of {polygon} {
+    set points {}
+    foreach {x y} $polygon { lappend points [list [expr {double($x)}] [expr {double($y)}]] }
+    return $points
+}
+
 proc near {a b {tolerance 0.001}} {
     return [expr {abs($a - $b) <= $tolerance}]
 }
@@ -69,23 +75,26 @@ foreach {arm height} [list south [format %.2f [expr {$core_notch_y - $core_botto
     }
 }
 
-# Utilization at the floorplan, from the recorded area basis, on the L's core
-set tolerance 0.01
+# Utilization at the floorplan, on the L's core
 set channel [open $outline_file]
-array set outline [split [string trim [read $channel]] "\n "]
+array set recorded [split [string trim [read $channel]] "\n "]
 close $channel
+source flow/outline.tcl
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom) - ($core_right - $core_notch_x) * ($core_top - $core_notch_y)}]
-if {![near $core_area $outline(core_area_um2) 1.0]} {
-    fail "core area $core_area um2 differs from the floorplan's $outline(core_area_um2) um2"
+if {![near $core_area $recorded(core_area_um2) 1.0]} {
+    fail "core area $core_area um2 differs from the floorplan's $recorded(core_area_um2) um2"
 }
-set utilization [expr {($outline(sized_cell_area_um2) + $outline(macro_area_um2)) / $core_area}]
-if {abs($utilization - $floorplan(utilization)) > $tolerance} {
-    fail [format "utilization %.3f at the floorplan, target %.2f +- %.2f" $utilization $floorplan(utilization) $tolerance]
+if {[lsort [outline_points [[block] getDieAreaPolygon]]] ne [lsort [outline_points_of $outline(die_polygon)]]} {
+    fail "die [join $die_points] is not the frozen outline"
 } else {
-    pass [format "utilization %.3f at the floorplan (%s area), target %.2f +- %.2f" $utilization $outline(area_source) $floorplan(utilization) $tolerance]
+    pass "die is the frozen outline of flow/outline.tcl"
 }
-if {$outline(area_source) ne "netlist" && $outline(logic_cells) >= $floorplan(planned_logic_cells) / 2} {
-    fail "outline sized from the estimate although the netlist has $outline(logic_cells) logic cells"
+set utilization [expr {($recorded(sized_cell_area_um2) + $recorded(macro_area_um2)) / $core_area}]
+lassign $outline(utilization_band) low high
+if {$utilization < $low || $utilization > $high} {
+    fail [format "utilization %.3f at the floorplan, band %.2f to %.2f" $utilization $low $high]
+} else {
+    pass [format "utilization %.3f at the floorplan, band %.2f to %.2f" $utilization $low $high]
 }
 
 # Macros: legal, paired, oriented and in their columns
