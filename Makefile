@@ -18,6 +18,19 @@ YOSYS := YOSYS_MAX_THREADS=$(THREADS) yosys
 RTL_DIR ?= rtl
 RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
 SETTINGS := flow/settings.tcl
+
+# Release 1.2, the low-power derivative, runs these stages in its own run folder with FLOW_VARIANT=lp
+# (lp/lp.mk): its settings on top, spare cells at placement and its own clock tree scripts
+ifeq ($(FLOW_VARIANT),lp)
+SETTINGS += flow/settings_lp.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/scan.tcl flow/spares.tcl flow/spare_mix.tcl
+CTS_SCRIPTS := flow/clock_lp.tcl flow/clock_branches.tcl flow/clock_leaves.tcl
+CLOCK_TUNE_SCRIPTS := flow/clock_tune_lp.tcl flow/clock_branches.tcl flow/clock_leaves.tcl
+else
+PLACE_SCRIPTS := flow/place.tcl flow/scan.tcl
+CTS_SCRIPTS := flow/clock.tcl flow/clock_branches.tcl
+CLOCK_TUNE_SCRIPTS := flow/clock_tune.tcl flow/clock_branches.tcl
+endif
 SDC := constraints/jaufen_ldpc.func.sdc constraints/jaufen_ldpc.shift.sdc
 
 .PHONY: all synth floorplan place cts grt route eco final gds signoff stages pictures ci-flow check-floorplan early picture congestion clean FORCE \
@@ -54,7 +67,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.sha | $(LOGS)
 synth: $(BUILD)/synth.v
 
 # Floorplan: outline, SRAMs, pins, scan flops, power grid
-FLOORPLAN_INPUTS := $(BUILD)/synth.v $(BUILD)/macros.tcl $(SETTINGS) flow/lib.tcl flow/floorplan.tcl \
+FLOORPLAN_INPUTS := $(BUILD)/synth.v $(BUILD)/macros.tcl $(SETTINGS) flow/lib.tcl flow/floorplan.tcl flow/outline.tcl \
 	flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 
 $(BUILD)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
@@ -67,7 +80,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.sha | $(LOGS)
 floorplan: $(BUILD)/2_floorplan.odb
 
 # Placement and the slow-corner timing report
-PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(BUILD)/macros.tcl $(SETTINGS) flow/lib.tcl flow/place.tcl flow/scan.tcl $(SDC)
+PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(BUILD)/macros.tcl $(SETTINGS) flow/lib.tcl $(PLACE_SCRIPTS) $(SDC)
 
 $(BUILD)/place.sha: $(PLACE_INPUTS) FORCE
 	$(call stamp,$(PLACE_INPUTS))
@@ -88,28 +101,27 @@ define run_stage
 endef
 
 # Clock tree, early SRAM branch and repair at both corners
-CTS_INPUTS := $(BUILD)/3_place.odb $(BUILD)/macros.tcl $(SETTINGS) flow/lib.tcl flow/report.tcl flow/clock.tcl \
-	flow/clock_branches.tcl $(SDC)
+CTS_INPUTS := $(BUILD)/3_place.odb $(BUILD)/macros.tcl $(SETTINGS) flow/lib.tcl flow/report.tcl $(CTS_SCRIPTS) $(SDC)
 
 $(BUILD)/cts.sha: $(CTS_INPUTS) FORCE
 	$(call stamp,$(CTS_INPUTS))
 
 $(BUILD)/4_cts.odb: $(BUILD)/cts.sha | $(LOGS)
-	$(call run_stage,4_cts,flow/clock.tcl)
+	$(call run_stage,4_cts,$(firstword $(CTS_SCRIPTS)))
 	@cat $(BUILD)/reports/cts_timing.txt
 
 cts: $(BUILD)/4_cts.odb
 
 # Global route, repair on the routes, antennas
 GRT_INPUTS := $(BUILD)/4_cts.odb $(BUILD)/macros.tcl $(SETTINGS) flow/lib.tcl flow/report.tcl flow/global_route.tcl \
-	flow/clock_tune.tcl flow/clock_branches.tcl $(SDC)
+	$(CLOCK_TUNE_SCRIPTS) $(SDC)
 
 $(BUILD)/grt.sha: $(GRT_INPUTS) FORCE
 	$(call stamp,$(GRT_INPUTS))
 
 # The clock branches are tuned on a first global route, in a session before the repairs
 $(BUILD)/5_grt.odb: $(BUILD)/grt.sha | $(LOGS)
-	$(call run_stage,5_clock,flow/clock_tune.tcl)
+	$(call run_stage,5_clock,$(firstword $(CLOCK_TUNE_SCRIPTS)))
 	$(call run_stage,5_grt,flow/global_route.tcl)
 	@cat $(BUILD)/reports/grt_timing.txt
 
@@ -304,6 +316,9 @@ include scripts/checks.mk
 
 # Release 1.1, an ECO on the 1.0 database
 include eco/eco.mk
+
+# Release 1.2, the low-power derivative
+include lp/lp.mk
 
 # Landing check
 ci: model lane-bench four-state mutants ci-flow eco-four-state eco-bench

@@ -1,2 +1,26 @@
 # Settings of the low-power derivative (release 1.2), read after flow/settings.tcl when
 # FLOW_VARIANT is lp. Its stages run in build/lp/run, so build_dir stays relative.
+
+# Clock tree
+# Leaves drive at most eight register clock pins within a small cluster, so a size-4 buffer keeps
+# their edge well inside 150 ps. The lane entries' clock gates drive their eight registers
+# directly and are clustered as leaves. The H-tree above is built as in 1.0, whose stages set the
+# insertion delay that the chip expects.
+set clock_tree(leaf_buffer) sg13g2_buf_4
+set clock_tree(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_tree(root_buffer) sg13g2_buf_16
+set clock_tree(leaf_diameter) 60
+set clock_tree(buffer_distance) 100
+set clock_tree(leaf_sizes) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Feeds of the SRAM branch and the wide gates, splits of wide nets, and the channels' leaves
+set clock_tree(branch_buffer) sg13g2_buf_16
+set clock_tree(strip_leaf_buffer) sg13g2_buf_4
+
+# Insertion delay of 1.1, which the chip's tree is balanced to (flow timing, with the SDC's port
+# driver): the latest register and the earliest SRAM clock pin, in ns. The root delay chain sets
+# the first, the SRAM branch the second.
+set clock_tree(port_buffer) sg13g2_buf_16
+set clock_tree(port_buffer_place) {437.76 945.0}
+set clock_tree(delay_buffer) sg13g2_buf_4
+set clock_tree(latest_register) {slow 2.993 fast 1.284}
+set clock_tree(earliest_sram) {slow 1.507 fast 0.667}

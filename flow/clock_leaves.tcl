@@ -1,0 +1,323 @@
+# Leaves, wide gates and the root delay of the low-power tree
+# (sourced by clock_lp.tcl and clock_tune_lp.tcl after clock_branches.tcl)
+
+proc arrival_at {iterm corner} {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times clk $corner]} { return "" }
+    return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc is_register {inst} {
+    return [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]
+}
+
+# Buffers that drive register clock pins on clk, {inst {sink iterms}}
+proc leaf_drivers {} {
+    set found {}
+    foreach iterm [clock_sink_pins] {
+        set driver [driver_of [$iterm getNet]]
+        if {$driver eq ""} continue
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        dict lappend found $inst $iterm
+    }
+    return $found
+}
+
+# Clock gates with more registers than one leaf can take, or already driving leaves of their own
+proc wide_gates {} {
+    global scan clock_tree
+    set gates {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] ne $scan(clock_gate)} continue
+        set loads {}
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        set buffered [llength [lsearch -all -glob [lmap iterm $loads { [[$iterm getInst] getMaster] getName }] sg13g2_buf_*]]
+        if {[llength $loads] > $clock_tree(max_fanout) || $buffered} { lappend gates $inst }
+    }
+    return $gates
+}
+
+# A wide gate's registers in runs of at most max_fanout along x, each run under a leaf at its centre
+proc build_gate_leaves {gate} {
+    global clock_tree
+    set net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend sinks $iterm }
+    }
+    set keyed [lmap iterm $sinks { list [lindex [centre [list $iterm]] 0] $iterm }]
+    set ordered [lmap item [lsort -real -index 0 $keyed] { lindex $item 1 }]
+    set groups [expr {int(ceil([llength $ordered] / double($clock_tree(max_fanout))))}]
+    set base [string map {. _ [ _ ] _} [$gate getName]]
+    for {set part 0} {$part < $groups} {incr part} {
+        set members [lrange $ordered [expr {$part * [llength $ordered] / $groups}] [expr {($part + 1) * [llength $ordered] / $groups - 1}]]
+        set leaf_net [add_clock_buffer gate_leaf_${base}_$part $clock_tree(leaf_buffer) $net {*}[centre $members]]
+        foreach iterm $members {
+            $iterm disconnect
+            $iterm connect $leaf_net
+        }
+    }
+    return $groups
+}
+
+# Branches that feed the wide gates' clock pins, in the form tune_branches takes
+proc gate_branches {} {
+    set branches {}
+    foreach gate [wide_gates] {
+        set pin [$gate findITerm CLK]
+        set sinks {}
+        foreach leaf [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {![$leaf isInputSignal]} continue
+            foreach iterm [[[[$leaf getInst] findITerm X] getNet] getITerms] {
+                if {[$iterm isInputSignal]} { lappend sinks $iterm }
+            }
+        }
+        set place [centre [list $pin]]
+        set name gate_clock_[string map {. _ [ _ ] _} [$gate getName]]
+        dict set branches $name [dict create loads [list $pin] sinks $sinks driver $place mouth $place offset 0.0 inner 2]
+    }
+    return $branches
+}
+
+# Leaves whose registers arrive well before the rest get one more stage, and a leaf whose own stage
+# is slow takes the next size up. Arrivals are at the slow corner against the registers' median.
+proc balance_leaves {early slow_stage} {
+    global clock_tree
+    sta::worst_slack_cmd max
+    set leaves [leaf_drivers]
+    set times {}
+    set rows {}
+    dict for {inst sinks} $leaves {
+        set input [arrival_at [$inst findITerm A] slow]
+        set sink_times [lmap iterm $sinks { arrival_at $iterm slow }]
+        if {$input eq "" || "" in $sink_times} continue
+        set mean [expr {[tcl::mathop::+ {*}$sink_times] / [llength $sink_times]}]
+        lappend times {*}$sink_times
+        lappend rows [list $inst $sinks $input $mean]
+    }
+    set median [lindex [lsort -real $times] [expr {[llength $times] / 2}]]
+    set stages [lsort -real [lmap row $rows { expr {[lindex $row 3] - [lindex $row 2]} }]]
+    set typical_stage [lindex $stages [expr {[llength $stages] / 2}]]
+    set added 0
+    set upsized 0
+    foreach row $rows {
+        lassign $row inst sinks input mean
+        if {$mean < $median - $early} {
+            set net [add_clock_buffer leaf_stage_$::leaf_stages $clock_tree(leaf_buffer) [[$inst findITerm X] getNet] {*}[centre $sinks]]
+            incr ::leaf_stages
+            foreach iterm $sinks {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr added
+        } elseif {$mean - $input > $typical_stage + $slow_stage} {
+            set sizes $clock_tree(leaf_sizes)
+            set at [lsearch -exact $sizes [[$inst getMaster] getName]]
+            if {$at >= 0 && $at < [llength $sizes] - 1} {
+                $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$at + 1}]]]
+                incr upsized
+            }
+        }
+    }
+    puts [format "leaves: median %.3f ns, typical stage %.3f ns, %d extra stages, %d upsized" $median $typical_stage $added $upsized]
+    return [expr {$added + $upsized}]
+}
+
+# Latest register and earliest SRAM clock pin at each loaded corner, {corner {latest earliest}}
+proc insertion_extremes {} {
+    sta::worst_slack_cmd max
+    set found {}
+    dict for {pin corners} [dict get [clock_arrivals] clk] {
+        set kind [expr {[is_sram_pin $pin] ? 1 : 0}]
+        dict for {corner time} $corners {
+            if {![dict exists $found $corner]} { dict set found $corner [list -1e9 1e9] }
+            set pair [dict get $found $corner]
+            if {$kind == 0 && $time > [lindex $pair 0]} { lset pair 0 $time }
+            if {$kind == 1 && $time < [lindex $pair 1]} { lset pair 1 $time }
+            dict set found $corner $pair
+        }
+    }
+    return $found
+}
+
+# Buffers between the clock port and the tree's root, so that the latest register arrives where
+# 1.1's did. The first stage sits where 1.1's port buffer sat, so the port sees the same load.
+proc build_root_delay {stages} {
+    global clock_tree
+    set port_net [[block] findNet clk]
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    lassign $clock_tree(port_buffer_place) x0 y0
+    lassign [centre $loads] x1 y1
+    foreach iterm $loads { $iterm disconnect }
+    set net [add_clock_buffer clock_root_delay_0 $clock_tree(port_buffer) $port_net $x0 $y0]
+    for {set index 1} {$index <= $stages} {incr index} {
+        set x [expr {$x0 + ($x1 - $x0) * $index / ($stages + 1.0)}]
+        set y [expr {$y0 + ($y1 - $y0) * $index / ($stages + 1.0)}]
+        set net [add_clock_buffer clock_root_delay_$index $clock_tree(delay_buffer) $net $x $y]
+    }
+    foreach iterm $loads { $iterm connect $net }
+}
+
+proc remove_root_delay {} {
+    set port_net [[block] findNet clk]
+    set count 0
+    while {[[block] findInst clock_root_delay_$count] ne "NULL"} { incr count }
+    set output [[[[block] findInst clock_root_delay_[expr {$count - 1}]] findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    foreach iterm $loads { $iterm disconnect }
+    for {set index 0} {$index < $count} {incr index} {
+        set inst [[block] findInst clock_root_delay_$index]
+        set net [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    foreach iterm $loads { $iterm connect $port_net }
+}
+
+# Stages of root delay that bring the latest register to its slow-corner target, by measuring one
+# trial chain and taking its delay per stage
+proc tune_root_delay {edit_begin edit_end} {
+    global clock_tree
+    set target [dict get $clock_tree(latest_register) slow]
+    set before [lindex [dict get [insertion_extremes] slow] 0]
+    set trial 4
+    uplevel #0 $edit_begin
+    build_root_delay $trial
+    uplevel #0 $edit_end
+    set after [lindex [dict get [insertion_extremes] slow] 0]
+    set per_stage [expr {($after - $before) / ($trial + 1)}]
+    set stages [expr {max(0, round(($target - $before) / $per_stage) - 1)}]
+    puts [format "root delay: latest register %.3f ns bare, %.3f ns a stage, %d stages for %.3f ns" $before $per_stage $stages $target]
+    uplevel #0 $edit_begin
+    remove_root_delay
+    build_root_delay $stages
+    uplevel #0 $edit_end
+    dict for {corner pair} [insertion_extremes] {
+        puts [format "root delay: %s latest register %.3f ns, target %.3f" $corner [lindex $pair 0] [dict get $clock_tree(latest_register) $corner]]
+    }
+}
+
+# Tree buffers that can take one more load, with their place and slow arrival. As clock_branches.tcl
+# has it, with the root delay chain among the sources, since the SRAM branch taps it.
+proc tree_sources {} {
+    global clock_tree
+    sta::worst_slack_cmd max
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] ni $clock_tree(leaf_sizes) || ![regexp {^(clkbuf|delaybuf|clock_root_delay)} [$inst getName]]} continue
+        set output [$inst findITerm X]
+        set net [$output getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        if {[llength [$net getITerms]] - 1 >= $clock_tree(max_fanout)} continue
+        set arrival [slow_arrival $output]
+        if {$arrival eq ""} continue
+        set box [$inst getBBox]
+        lappend found [list [$inst getName] [microns [$box xMin]] [microns [$box yMin]] $arrival]
+    }
+    return $found
+}
+
+# Clock nets over the fanout limit split into groups of neighbours under new buffers, as
+# clock.tcl does for the hclk root
+proc split_clock_nets {} {
+    global clock_tree
+    set splits 0
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ne "CLOCK" && [$net getName] ni {clk hclk}} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        if {[llength $loads] <= $clock_tree(max_fanout)} continue
+        set groups [expr {int(ceil([llength $loads] / double($clock_tree(max_fanout))))}]
+        set keyed [lmap iterm $loads { list [lindex [centre [list $iterm]] 0] $iterm }]
+        set ordered [lmap item [lsort -real -index 0 $keyed] { lindex $item 1 }]
+        for {set part 0} {$part < $groups} {incr part} {
+            set members [lrange $ordered [expr {$part * [llength $ordered] / $groups}] [expr {($part + 1) * [llength $ordered] / $groups - 1}]]
+            set branch [add_clock_buffer clock_split_$splits $clock_tree(branch_buffer) $net {*}[centre $members]]
+            foreach iterm $members {
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            incr splits
+        }
+        puts "clock net [$net getName] split from [llength $loads] loads into $groups branches"
+    }
+    return $splits
+}
+
+# Posterior channels: the free rows between the stacked SRAMs' pin edges, as {name y0 y1 x0}
+proc posterior_strips {} {
+    global macros
+    set boxes {}
+    foreach wrapper $macros(posterior) {
+        set box [[sram_of $wrapper] getBBox]
+        lappend boxes [list [microns [$box yMin]] [microns [$box yMax]] [microns [$box xMin]]]
+    }
+    set boxes [lsort -real -index 0 $boxes]
+    set strips {}
+    foreach lower [lrange $boxes 0 end-1] upper [lrange $boxes 1 end] {
+        if {[lindex $upper 0] - [lindex $lower 1] < 4 * $macros(keepout)} continue
+        lappend strips [list posterior[llength $strips] [lindex $lower 1] [lindex $upper 0] [tcl::mathfunc::max [lindex $lower 2] [lindex $upper 2]]]
+    }
+    return $strips
+}
+
+# Register clock pins on clk inside a posterior channel, {strip {iterms}}
+proc posterior_strip_sinks {} {
+    set found {}
+    set strips [posterior_strips]
+    foreach iterm [[[block] findNet clk] getITerms] {
+        if {![$iterm isInputSignal] || ![is_register [$iterm getInst]]} continue
+        lassign [centre [list $iterm]] x y
+        foreach strip $strips {
+            lassign $strip name y0 y1 x0
+            if {$x > $x0 && $y > $y0 && $y < $y1} { dict lappend found $name $iterm }
+        }
+    }
+    return $found
+}
+
+# Branches of the posterior channels' leaves, fed at the channel's west mouth
+proc posterior_branches {} {
+    global macros
+    set branches {}
+    foreach strip [posterior_strips] {
+        lassign $strip strip_name y0 y1 x0
+        set name channel_clock_$strip_name
+        set top {}
+        foreach inst [[block] getInsts] {
+            if {[regexp "^${name}_level(\\d+)_\\d+\$" [$inst getName] -> level]} { lappend top [list $level $inst] }
+        }
+        if {![llength $top]} continue
+        set inner [expr {[tcl::mathfunc::max {*}[lmap item $top { lindex $item 0 }]] + 1}]
+        set loads [lmap item $top { if {[lindex $item 0] != $inner - 1} continue; [lindex $item 1] findITerm A }]
+        set sinks {}
+        foreach item $top {
+            if {[lindex $item 0] != 0} continue
+            foreach iterm [[[[lindex $item 1] findITerm X] getNet] getITerms] {
+                if {[$iterm isInputSignal]} { lappend sinks $iterm }
+            }
+        }
+        set mouth [list [expr {$x0 - 2 * $macros(keepout)}] [expr {($y0 + $y1) / 2}]]
+        dict set branches $name [dict create loads $loads sinks $sinks driver $mouth mouth $mouth offset 0.0 inner $inner]
+    }
+    return $branches
+}

@@ -1,0 +1,124 @@
+# Clock tree stage of the low-power derivative: small leaves, gates as leaves, no dummy loads,
+# the insertion delay of 1.1 at the root
+source flow/lib.tcl
+source flow/report.tcl
+load_stage 3_place $corners
+read_flow_constraints
+set_corner_rc
+set_dont_use $synth(dont_use)
+
+source flow/clock_branches.tcl
+source flow/clock_leaves.tcl
+
+# SRAM clock pins leave the register tree for their early branch
+foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm A_CLK]
+    if {[[$pin getNet] getName] ne "clk"} { error "[$inst getName]/A_CLK is not on clk" }
+    $pin disconnect
+}
+
+# Message strip registers get leaves of their own
+set strip_sinks [strip_sinks]
+dict for {strip sinks} $strip_sinks {
+    foreach iterm $sinks { $iterm disconnect }
+    puts "[llength $sinks] registers in message $strip leave the register tree"
+}
+# Posterior channel registers too: with small leaves, the H-tree's long feeds into the channels
+# arrived 0.2 ns after the rest at the fast corner
+set posterior_sinks [posterior_strip_sinks]
+dict for {strip sinks} $posterior_sinks {
+    foreach iterm $sinks { $iterm disconnect }
+    puts "[llength $sinks] registers in $strip leave the register tree"
+}
+lassign [message_column] x0 y0 x1 y1
+set column_blockage [odb::dbBlockage_create [block] [microns_to_dbu $x0] [microns_to_dbu $y0] [microns_to_dbu $x1] [microns_to_dbu $y1]]
+
+# Wide gates get one level of leaves and a feed of their own
+# A lane entry's gate drives its eight registers itself and sits in the tree as a leaf. The
+# control gates with 32 registers drive four leaves, a stage more, so they are fed earlier.
+foreach gate [wide_gates] {
+    set leaves [build_gate_leaves $gate]
+    [$gate findITerm CLK] disconnect
+    puts "[$gate getName]: $leaves leaves"
+}
+
+clock_tree_synthesis -clk_nets {clk hclk} -root_buf $clock_tree(root_buffer) -buf_list $clock_tree(buffers) \
+    -sink_clustering_buffer $clock_tree(leaf_buffer) -sink_clustering_enable \
+    -sink_clustering_size $clock_tree(max_fanout) -sink_clustering_max_diameter $clock_tree(leaf_diameter) \
+    -macro_clustering_size $clock_tree(max_fanout) -macro_clustering_max_diameter $clock_tree(gate_cluster_diameter) \
+    -distance_between_buffers $clock_tree(buffer_distance) -dont_use_dummy_load -apply_ndr none -repair_clock_nets
+odb::dbBlockage_destroy $column_blockage
+
+set branch_buffer $clock_tree(strip_leaf_buffer)
+dict for {strip sinks} [dict merge $strip_sinks $posterior_sinks] {
+    lassign [build_strip_leaves $strip $sinks] loads levels
+    puts "$strip: [llength $sinks] registers under $levels levels of leaves"
+}
+set branch_buffer $clock_tree(branch_buffer)
+
+split_clock_nets
+
+# Leaves evened out, then the root delay
+set_propagated_clock [all_clocks]
+set leaf_stages 0
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    if {[balance_leaves 0.1 0.06] == 0} break
+}
+estimate_parasitics -placement
+tune_root_delay {} {estimate_parasitics -placement}
+
+# SRAM, strip and wide gate feeds
+# The SRAM branch aims a little after the earliest pin's target, so that the spread of its five
+# pairs straddles it.
+set branches [dict merge [clock_branches] [posterior_branches] [gate_branches]]
+set sram_target [expr {[dict get $clock_tree(earliest_sram) slow] + 0.05}]
+set clock_tree(sram_advance) [expr {[register_mean] - $sram_target}]
+set branches [dict map {name branch} $branches {
+    if {[string match sram_clock_* $name]} { dict set branch offset [expr {-$clock_tree(sram_advance)}] }
+    set branch
+}]
+set stage_delays [dict map {name branch} $branches { expr {0.17} }]
+tune_branches $branches [dict keys $branches] 4 0.05 {} {estimate_parasitics -placement} $stage_delays
+detailed_placement
+
+# Fanout of every clock net
+split_clock_nets
+foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK" && [$net getName] ni {clk hclk}} continue
+    set loads 0
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    if {$loads > $clock_tree(max_fanout)} { error "clock net [$net getName] drives $loads pins" }
+}
+
+# Constraints again, now against the built tree
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+report_clock_arrivals cts_tree
+dict for {corner pair} [insertion_extremes] {
+    puts [format "insertion %s: latest register %.3f ns (1.1: %.3f), earliest SRAM %.3f ns (1.1: %.3f)" $corner \
+        [lindex $pair 0] [dict get $clock_tree(latest_register) $corner] [lindex $pair 1] [dict get $clock_tree(earliest_sram) $corner]]
+}
+lassign $clock_tree(sram_advance_range) low high
+foreach {pin advance} [sram_advances slow] {
+    if {$advance < $low || $advance > $high} {
+        error [format "%s clock is %.3f ns ahead of the registers, planned %.1f to %.1f ns" $pin $advance $low $high]
+    }
+}
+save_stage 4_cts_tree
+
+# Repair with the tree in place, both corners
+repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
+repair_timing -setup -skip_last_gasp -setup_margin $repair(setup_margin)
+repair_timing -hold -hold_margin $repair(hold_margin)
+detailed_placement
+check_placement
+global_connect
+
+estimate_parasitics -placement
+report_timing_summary cts
+report_clock_arrivals cts
+report_design cts
+save_stage 4_cts
