@@ -792,6 +792,8 @@ set dummy_switching 0.0
 set leaf_nets 0
 set leaf_sinks 0
 set leaf_dummies 0
+set branch_nets 0
+set branch_loads 0
 dict for {name record} $cells {
     switch [dict get $record kind] {
         dummy {
@@ -808,10 +810,15 @@ dict for {name record} $cells {
             incr leaf_sinks [llength [net_loads $net]]
             incr leaf_dummies [expr {[llength [input_loads $net]] - [llength [net_loads $net]]}]
         }
+        branch {
+            incr branch_nets
+            incr branch_loads [llength [net_loads [dict get $record output_net]]]
+        }
     }
 }
-lappend notes [format "present: dummy loads add %.3f mW of switching in their drivers; %d leaf nets carry %.2f sinks and %.2f dummy loads each" \
-    $dummy_switching $leaf_nets [expr {double($leaf_sinks) / $leaf_nets}] [expr {double($leaf_dummies) / $leaf_nets}]]
+lappend notes [format "present: dummy loads add %.3f mW of switching in their drivers; %d leaf nets carry %.2f loads and %.2f dummy loads each, %d branch nets %.2f loads" \
+    $dummy_switching $leaf_nets [expr {double($leaf_sinks) / $leaf_nets}] [expr {double($leaf_dummies) / $leaf_nets}] \
+    $branch_nets [expr {double($branch_loads) / $branch_nets}]]
 
 # The same model on the present tree's full-rate buffers, at their own slews and extracted loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X -input_transition_rise 0 -input_transition_fall 0 [get_ports {clk hclk}]
