@@ -193,12 +193,14 @@ proc remove_root_delay {} {
 
 # Stages of root delay that bring the latest register to its slow-corner target, by measuring one
 # trial chain and taking its delay per stage
-proc tune_root_delay {edit_begin edit_end} {
+proc tune_root_delay {stage edit_begin edit_end} {
     global clock_tree
-    set target [dict get $clock_tree(latest_register) slow]
+    set targets [dict get $clock_tree(latest_register) $stage]
+    set target [dict get $targets slow]
     set before [lindex [dict get [insertion_extremes] slow] 0]
     set trial 4
     uplevel #0 $edit_begin
+    if {[[block] findInst clock_root_delay_0] ne "NULL"} { remove_root_delay }
     build_root_delay $trial
     uplevel #0 $edit_end
     set after [lindex [dict get [insertion_extremes] slow] 0]
@@ -210,7 +212,7 @@ proc tune_root_delay {edit_begin edit_end} {
     build_root_delay $stages
     uplevel #0 $edit_end
     dict for {corner pair} [insertion_extremes] {
-        puts [format "root delay: %s latest register %.3f ns, target %.3f" $corner [lindex $pair 0] [dict get $clock_tree(latest_register) $corner]]
+        puts [format "root delay: %s latest register %.3f ns, target %.3f" $corner [lindex $pair 0] [dict get $targets $corner]]
     }
 }
 
@@ -320,4 +322,17 @@ proc posterior_branches {} {
         dict set branches $name [dict create loads $loads sinks $sinks driver $mouth mouth $mouth offset 0.0 inner $inner]
     }
     return $branches
+}
+
+proc report_insertion {stage} {
+    global clock_tree report_dir
+    set channel [open $report_dir/${stage}_insertion.txt w]
+    dict for {corner pair} [insertion_extremes] {
+        set line [format "%-5s latest register %.3f ns (1.0 %.3f), earliest SRAM %.3f ns (1.0 %.3f)" $corner \
+            [lindex $pair 0] [dict get $clock_tree(latest_register) $stage $corner] \
+            [lindex $pair 1] [dict get $clock_tree(earliest_sram) $stage $corner]]
+        puts $line
+        puts $channel $line
+    }
+    close $channel
 }

@@ -67,13 +67,13 @@ for {set round 0} {$round < 3} {incr round} {
     if {[balance_leaves 0.1 0.06] == 0} break
 }
 estimate_parasitics -placement
-tune_root_delay {} {estimate_parasitics -placement}
+tune_root_delay cts {} {estimate_parasitics -placement}
 
 # SRAM, strip and wide gate feeds
 # The SRAM branch aims a little after the earliest pin's target, so that the spread of its five
 # pairs straddles it.
 set branches [dict merge [clock_branches] [posterior_branches] [gate_branches]]
-set sram_target [expr {[dict get $clock_tree(earliest_sram) slow] + 0.05}]
+set sram_target [expr {[dict get $clock_tree(earliest_sram) cts slow] + 0.05}]
 set clock_tree(sram_advance) [expr {[register_mean] - $sram_target}]
 set branches [dict map {name branch} $branches {
     if {[string match sram_clock_* $name]} { dict set branch offset [expr {-$clock_tree(sram_advance)}] }
@@ -97,10 +97,7 @@ set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
 report_clock_arrivals cts_tree
-dict for {corner pair} [insertion_extremes] {
-    puts [format "insertion %s: latest register %.3f ns (1.1: %.3f), earliest SRAM %.3f ns (1.1: %.3f)" $corner \
-        [lindex $pair 0] [dict get $clock_tree(latest_register) $corner] [lindex $pair 1] [dict get $clock_tree(earliest_sram) $corner]]
-}
+report_insertion cts
 lassign $clock_tree(sram_advance_range) low high
 foreach {pin advance} [sram_advances slow] {
     if {$advance < $low || $advance > $high} {

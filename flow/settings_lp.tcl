@@ -16,11 +16,11 @@ set clock_tree(leaf_sizes) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 set clock_tree(branch_buffer) sg13g2_buf_16
 set clock_tree(strip_leaf_buffer) sg13g2_buf_4
 
-# Insertion delay of 1.1, which the chip's tree is balanced to (flow timing, with the SDC's port
-# driver): the latest register and the earliest SRAM clock pin, in ns. The root delay chain sets
-# the first, the SRAM branch the second.
+# Insertion delay of 1.1, which the chip's tree is balanced to: the latest register and the
+# earliest SRAM clock pin, in ns, as 1.0's flow reports them at the same stage (same estimates,
+# with the SDC's port driver). The root delay chain sets the first, the SRAM branch the second.
 set clock_tree(port_buffer) sg13g2_buf_16
 set clock_tree(port_buffer_place) {437.76 945.0}
 set clock_tree(delay_buffer) sg13g2_buf_4
-set clock_tree(latest_register) {slow 2.993 fast 1.284}
-set clock_tree(earliest_sram) {slow 1.507 fast 0.667}
+set clock_tree(latest_register) {cts {slow 3.167 fast 1.636} tuned {slow 3.042 fast 1.401} final {slow 2.993 fast 1.284}}
+set clock_tree(earliest_sram) {cts {slow 1.621 fast 0.799} tuned {slow 1.535 fast 0.663} final {slow 1.507 fast 0.667}}

@@ -1,0 +1,86 @@
+# Clock tree of the derivative tuned on the global routes: leaves, root delay and feeds, then the
+# registers sized for their loads (a session of its own, as clock_tune.tcl)
+source flow/lib.tcl
+source flow/report.tcl
+load_stage 4_cts $corners
+set ::clock_tree_built 1
+read_flow_constraints
+set_corner_rc
+set_global_routing_layers
+
+global_route -congestion_report_file $report_dir/clock_congestion.rpt
+estimate_parasitics -global_routing
+report_clock_arrivals clock_routed
+
+source flow/clock_branches.tcl
+source flow/clock_leaves.tcl
+set ::clock_editing 0
+proc begin_clock_edit {} {
+    if {!$::clock_editing} { global_route -start_incremental }
+    set ::clock_editing 1
+}
+proc end_clock_edit {} {
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::report_dir/clock_tuned_congestion.rpt
+    set ::clock_editing 0
+    estimate_parasitics -global_routing
+}
+
+# Leaves again, on the routes
+set leaf_stages [llength [lsearch -all -glob [lmap inst [[block] getInsts] { $inst getName }] leaf_stage_*]]
+for {set round 0} {$round < 2} {incr round} {
+    begin_clock_edit
+    set changed [balance_leaves 0.1 0.06]
+    end_clock_edit
+    if {$changed == 0} break
+}
+
+# Root delay against 1.0's tree at this stage
+tune_root_delay tuned begin_clock_edit end_clock_edit
+
+# Feeds measured on the routes and rebuilt where they miss by more than a tenth of a nanosecond
+set branches [dict merge [clock_branches] [posterior_branches] [gate_branches]]
+set sram_target [expr {[dict get $clock_tree(earliest_sram) tuned slow] + 0.05}]
+set sram_offset [expr {$sram_target - [register_mean]}]
+set branches [dict map {name branch} $branches {
+    if {[string match sram_clock_* $name]} { dict set branch offset $sram_offset }
+    set branch
+}]
+set stage_delays {}
+set retune {}
+set mean [register_mean]
+foreach name [dict keys $branches] {
+    set branch [dict get $branches $name]
+    lassign [feed_origin $name] source source_arrival feeds
+    set arrival [branch_arrival $branch]
+    dict set stage_delays $name [expr {($arrival - $source_arrival) / ($feeds + 1 + [dict get $branch inner])}]
+    set target [expr {$mean + [dict get $branch offset]}]
+    puts [format "%-40s arrives %.3f ns on the routes, target %.3f" $name $arrival $target]
+    if {abs($arrival - $target) > 0.1} { lappend retune $name }
+}
+if {[llength $retune]} {
+    begin_clock_edit
+    foreach name $retune { remove_feed $name [dict get $branches $name] }
+    tune_branches $branches $retune 3 0.1 begin_clock_edit end_clock_edit $stage_delays
+}
+
+report_clock_arrivals clock_tuned
+report_insertion tuned
+
+# Registers with a slow output edge take their size-2 twin, as in clock_tune.tcl
+set upsized 0
+foreach inst [[block] getInsts] {
+    if {![regexp {^(sg13g2_s?dfrbp\w*)_1$} [[$inst getMaster] getName] -> family]} continue
+    set twin [[ord::get_db] findMaster ${family}_2]
+    set output [sta::find_pin [$inst getName]/Q]
+    if {$twin eq "NULL" || $output eq "NULL"} continue
+    if {[get_property $output slew_max] > $repair(register_slew)} {
+        $inst swapMaster $twin
+        incr upsized
+    }
+}
+puts "$upsized registers take their size-2 twin"
+detailed_placement
+check_placement
+
+save_stage 5_clock
