@@ -16,6 +16,7 @@ set placement_args [list -density $place(density)]
 if {$place(timing_driven)} { lappend placement_args -timing_driven }
 if {$place(routability_driven)} { lappend placement_args -routability_driven }
 global_placement {*}$placement_args
+if {[info exists spare(mix)]} { source flow/spares.tcl }
 
 # The channels' partial blockages have steered global placement; legalisation and repair buffers
 # must be free there, and the legaliser ignores only soft blockages.
