@@ -84,6 +84,12 @@ proc check {database} {
         if {$kind eq "reg"} {
             if {![string match $scan(flop_pattern) $master]} { lappend misnamed "[$inst getName] is a $master" }
             lappend flops $inst
+
+            # Repair may give a spare flop a stronger twin (a chain's last flop drives its scan_out),
+            # which serves a fix as well, so it counts as the mix's flop of the same family.
+            foreach kept [dict keys $spare_mix] {
+                if {[regsub {_\d+$} $kept {}] eq [regsub {_\d+$} $master {}]} { set master $kept }
+            }
         } else {
             if {$kind ne [regsub {^sg13g2_} $master {}]} { lappend misnamed "[$inst getName] is a $master" }
             lappend gates $inst
