@@ -146,8 +146,8 @@ set supplies [dict create POWER [[block] findNet VDD] GROUND [[block] findNet VS
 
 set report [open $report_dir/spares.txt w]
 puts $report [format "%-6s %9s %9s %8s %6s %6s %6s %6s" group x_um y_um weight spares gates flops ties]
-set row [expr {round($row_height * $units)}]
-set site [expr {round($site_width * $units)}]
+set row_step [expr {round($row_height * $units)}]
+set site_step [expr {round($site_width * $units)}]
 set width [expr {round($spare(group_width) * $units)}]
 set spare_tie_nets {}
 set untouchable {}
@@ -196,8 +196,8 @@ foreach entry $groups {
     # Rows of group_width about the anchor, ties first, alternately above and below it. Detailed
     # placement legalizes them with the rest.
     lassign $anchor x_anchor y_anchor
-    set x_start [expr {[$core xMin] + (($x_anchor - $width / 2 - [$core xMin]) / $site) * $site}]
-    set y_start [expr {[$core yMin] + (($y_anchor - [$core yMin]) / $row) * $row}]
+    set x_start [expr {[$core xMin] + (($x_anchor - $width / 2 - [$core xMin]) / $site_step) * $site_step}]
+    set y_start [expr {[$core yMin] + (($y_anchor - [$core yMin]) / $row_step) * $row_step}]
     set x $x_start
     set line 0
     foreach inst $cells {
@@ -211,7 +211,7 @@ foreach entry $groups {
             incr line
         }
         set offset [expr {($line + 1) / 2 * ($line % 2 ? 1 : -1)}]
-        $inst setLocation $x [expr {$y_start + $offset * $row}]
+        $inst setLocation $x [expr {$y_start + $offset * $row_step}]
         $inst setPlacementStatus PLACED
         incr x $cell_width
     }
