@@ -321,7 +321,7 @@ include eco/eco.mk
 include lp/lp.mk
 
 # Landing check
-ci: model lane-bench four-state mutants ci-flow eco-four-state eco-bench
+ci: model lane-bench four-state mutants ci-flow eco-four-state eco-bench drop-in-bad lp-ci
 
 clean:
 	rm -rf $(BUILD) build/early build/eco

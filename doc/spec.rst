@@ -563,3 +563,222 @@ figure             bound  derivation
                           of its own, doubled for the nets that the sweep,
                           the splits and the repair rounds touch
 =================  =====  ===================================================
+
+Low-power derivative (release 1.2)
+----------------------------------
+
+Release 1.2 is a new implementation of 1.1's function that chip integration
+can drop in where 1.1 sat, with less power and with spare cells for
+metal-only changes. Its sources are 1.1's patched sources (``make
+eco-source``), and its RTL does not change. The block's flow builds it again
+from synthesis, with ``FLOW_VARIANT=lp`` selecting the settings in
+``flow/settings_lp.tcl``, the spare cells and the derivative's clock tree.
+Drop-in means four things:
+
+* the outline, pins, pin order and LEF abstract are 1.0's, power grid
+  included (``views/jaufen_ldpc.lef``),
+* the port budgets are 1.0's,
+* the clk and hclk insertion delays of the Liberty views (min_clock_tree_path
+  and max_clock_tree_path at each corner) lie within 0.1 ns of 1.1's, so the
+  chip's tree and its link timing need no change,
+* the clock ports' pin capacitance lies within 10% of 1.1's.
+
+Its own targets are 102 mW on the workload at the typical corner in func
+mode, 28 mW in the clock network, and no more cycles per coupled position
+than 1.1's 24,211.
+
+Where 1.1's power goes
+~~~~~~~~~~~~~~~~~~~~~~
+
+1.1 draws 113.5 mW on the workload (sign-off's power check, typical corner):
+clock network 37.8 mW, registers 33.5 mW, other logic 12.2 mW and the SRAMs
+30.0 mW. ``scripts/clock_power.tcl`` sorts the clock network by its place in
+the tree and sums sign-off's power of each cell (runs/power-breakdown-1.1.rst
+has the method and the full table). Input capacitance is the cells' clock
+inputs, wire capacitance that of the nets they drive, from sign-off's typical
+SPEF:
+
+=============================  =====  ================  ========  =======  ======
+kind                           cells  sizes             input pF  wire pF  mW
+=============================  =====  ================  ========  =======  ======
+port and root buffers          2      buf_16            0.035     0.164    0.06
+SRAM branch (lead)             18     buf_16            0.312     0.891    0.49
+delay and balancing buffers    84     buf_16            1.456     1.727    1.92
+branch buffers                 255    buf_16            4.421     7.868    8.36
+leaf buffers                   966    buf_16            16.747    14.107   22.67
+buffers under clock gates      1,631  buf_16            28.275    32.719   0.89
+clock gates                    519    slgcp_1           2.617     2.557    1.06
+dummy loads                    604    inv_1 to buf_16   5.389     0        2.32
+total                          4,079                                       37.77
+=============================  =====  ================  ========  =======  ======
+
+Each clock edge reaches about 9,150 registers, spread over the 4.36 mm2 L, of
+which 4,320 sit behind the 519 clock gates. With the kit's fanout limit of 8
+on clock nets too, a tree for these sinks needs about 600 leaf buffers for
+the 4,833 free registers, about 160 branch buffers above them and the gates,
+a short SRAM branch and a root chain, all switching at 230 million edges a
+second. A leaf that drives eight nearby clock pins (about 40 fF) keeps its
+edge under 0.1 ns at the typical corner as a buf_2 or buf_4. Priced with the
+kit's typical energy tables, such a tree costs about 10.5 mW.
+
+1.1's tree costs more for four reasons. Every tree buffer is a buf_16, which
+takes 0.072 pJ an edge against 0.018 pJ for a buf_4, with 17.3 fF of input
+against 3.9 fF, so the 1,325 full-rate buffers spend 22 mW before they drive
+anything. Its nets are half full (5.8 loads a leaf, 3.7 a branch). The 604
+dummy loads and 84 delay buffers, which the tree builder adds to balance
+latencies, cost 5.1 mW together. Each of the 512 lane entry gates, which
+clocks eight registers, sits above three buf_16. Those cost little power,
+since a lane gate passes about one edge in 42, but 70,000 um2 of area.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is designed from the sink groups that the floorplan and the data
+flow make:
+
+===============================  =========  ==========================================
+sink group                       registers  clocking
+===============================  =========  ==========================================
+free registers                   about 4,200  TritonCTS clusters of at most 8 within
+                                            60 um, each under a buf_4 leaf, and an
+                                            H-tree of its own buffers above them
+lane entries                     4,096      512 gates, each driving its eight
+                                            registers with no buffer, clustered by
+                                            the tree builder as leaves
+control gates                    224        7 gates of 32 registers, each driving
+                                            four buf_4 leaves, fed by a feed of its
+                                            own that arrives a stage earlier
+message strips                   about 240  leaves of their own (buf_4, two levels),
+                                            fed at the strip's mouth
+posterior channels               about 210  leaves of their own, fed at the
+                                            channel's west mouth
+spare registers                  101        ordinary sinks of the free tree
+SRAM clock pins                  10         five pairs, each fed by its own feed
+                                            from the root chain or the tree
+hclk                             104        its own small tree, root split in two
+===============================  =========  ==========================================
+
+No dummy loads are used, and there are no delay buffers inside the tree.
+Leaves are evened out after the tree is built, at the slow corner against the
+registers' median. A leaf whose registers arrive more than 0.1 ns early gets
+one more buf_4 stage, and a leaf whose own stage is 0.06 ns slower than the
+typical stage takes the next size up (buf_2 to buf_16). The posterior
+channels get leaves of their own because, with small leaves, the H-tree's
+long feeds into them arrived 0.2 ns after the rest at the fast corner.
+
+The insertion delay that the chip's tree is balanced to is set at the root,
+ahead of every branch, where OCV's common-path credit covers it. The port
+drives a buf_16 where 1.1's port buffer sat, so the port sees the same wire
+and load, and a chain of buf_4 stages follows it. The number of stages is
+chosen so that the latest register arrives where 1.0's did at the same flow
+stage (same estimates, same port driver): 3.167 ns at the slow corner after
+the tree, 3.042 ns on the global routes, and 2.993 ns after extraction. The
+SRAM branch aims 0.05 ns after 1.0's earliest SRAM pin at each stage (1.621,
+1.535 and 1.507 ns). The Liberty's max_clock_tree_path is the latest sink's
+nominal arrival and its min_clock_tree_path the earliest's, so matching these
+two figures at each corner is what keeps the views within 0.1 ns of 1.1's.
+
+The keeps are those of the block. Register skew stays within 0.6, 0.45 and
+0.3 ns at the slow, typical and fast corners (hclk 0.1 ns). The SRAM clock
+pins lead the registers' mean by 1.0 to 1.5 ns at the slow corner. Clock pins
+keep their edge within 150 ps at the typical corner. Setup closes at 115 MHz
+with OCV and uncertainty, hold at the slow and fast corners, and the
+electrical limits hold. Clock nets route on Metal2 to Metal5 like signals,
+and the global router takes the long feeds of the SRAM branch and the strips
+to Metal4 and Metal5. Trunks get no non-default rule, as in 1.0.
+
+Estimated savings, from a trial of this tree on 1.0's placement (4_cts stage,
+placement parasitics, ``scripts/power_estimate.tcl`` with 1.1's workload
+activity, runs/clock-trials-1.2.rst):
+
+=========================================  ==========  =========================
+change                                     saving mW   kept
+=========================================  ==========  =========================
+leaves buf_4 (sized by balancing)          15.5        clock pin edge, skew
+no dummy loads                             3.2         skew by leaf balancing
+lane gates drive their registers           0.7         slew at gate outputs
+no delay buffers in the tree               1.7         insertion delay at the root
+channels and SRAM branch on smaller feeds  about 0     SRAM lead, channel skew
+clock network                              37.8 to 19.5
+=========================================  ==========  =========================
+
+The branch buffers stay buf_16 (8.8 mW in the trial), because the H-tree's
+long wires set both the skew and the fast corner's share of the insertion
+delay, which must match 1.1's.
+
+Budget of the total
+~~~~~~~~~~~~~~~~~~~
+
+The clock network at about 20 mW leaves 113.5 - 37.8 + 20 = 95.7 mW, under
+the 102 mW goal with about 6 mW to spare, so the total goal rests on the
+clock tree. The other changes are small and go either way:
+
+==================================================  ============
+item                                                estimate mW
+==================================================  ============
+101 spare registers clocked every cycle             +0.4 (registers) +0.2 (leaves)
+670 spare gates and 311 ties, inputs tied           0 (leakage only)
+hold buffers, with the tree's new skew              -0.1 to +0.3
+sizing down cells with slack at every corner        -0.5 to -1.0 (not planned)
+==================================================  ============
+
+Sizing down on the routed database was not needed for the goals and is not
+done. RTL savings are held over for a later release, since the RTL of 1.2 is
+1.1's. The free registers draw 26.6 mW of their own clock pin energy, and the
+biggest parts of it are idle most cycles:
+
+===============================================  =========  =============
+registers                                        today mW   saving mW
+===============================================  =========  =============
+forward and inverse shifter stages (1,024)       7.3        about 4.4, gated by their pass (16 of 40 cycles)
+posterior read and data registers (512)          3.1        about 1.5, gated by the read pass
+lane ``posterior_new`` (256)                     1.3        about 0.8, gated by the write pass
+message ``write_data`` (256)                     1.2        about 0.8
+configuration, link and bridge registers         about 1.5  about 1.2, gated by their write enables
+===============================================  =========  =============
+
+Spare cells
+~~~~~~~~~~~
+
+A later fix of 1.2 should need only metal masks. The mix follows what a real
+functional change used, 1.1's patch (381 cone gates and 58 registers,
+``eco/spare_mix.py`` from the ECO's ``patch.json``). The total is 2% of 1.1's
+38,066 logic cells, 761, which covers a change of about one and a half times
+1.1's. Each kind's patch count is scaled by 761/438 and rounded up, so every
+kind has at least as many as the patch used, and the mix comes to 771 cells
+of 24 kinds (``flow/spare_mix.tcl``): for example 105 nand2_1, 103 o21ai_1,
+82 inv_1, 77 a22oi_1 and 77 nor2_1, and 101 scan registers.
+
+The spares are placed after global placement (``flow/spares.tcl``) in groups
+of 4 to 49, one group in each 200 um tile of the core that holds registers or
+control logic, none in an SRAM keep-out, a channel or the notch. A tile's
+share grows with its registers and, twice as much, its control cells (the
+registers of the control, link, key loader and parity modules and the gates
+one net from them), so the groups are densest in the south-west control area.
+Every gate input is tied low, ties are shared within a group at most eight to
+a tie cell, outputs stay open, and gates, ties and tie nets are dont_touch.
+Names say what each spare is: ``spare_g12_nand2_1_0``, ``spare_g12_reg_0``,
+``spare_g12_low_0``. Before a metal-only fix reconnects a spare gate,
+dont_touch must be lifted from it, its tie and the tie net.
+
+Spare registers are ordinary sinks of ungated clk leaves, with D tied low,
+RESET_B tied high and their scan input and enable on the clk chains like any
+other register's, so a metal-only change reconnects only D and Q (and RESET_B
+where the new logic needs a reset). They count in skew, hold, clock power and
+chain lengths. A spare register with a tied clock could never be clocked
+without a new buffer, since the clock nets are at the kit's fanout limit.
+They carry no dont_touch, because the tree builder stops on a dont_touch
+register (ODB-0370). ``scripts/check_spares.tcl`` holds a database to all of
+this.
+
+Outline
+~~~~~~~
+
+The outline is fixed at RTL freeze, and every configuration's floorplan now
+reads the L's corners from ``flow/outline.tcl`` (1.0's, to the database
+unit) instead of sizing them from the netlist. The floorplan stops when the
+netlist's utilization on that outline (cells and macros over the L's core)
+leaves 51% to 53%, since a netlist outside that band no longer fits the
+outline as planned. 1.0's netlist gives 51.9% there. The derivative's
+netlist, with the same synthesis, gives about the same, and the spares add
+0.3 points after the floorplan.

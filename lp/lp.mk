@@ -12,8 +12,15 @@ LP_CONFIG := signoff/jaufen_ldpc_lp.toml
 LP_MAKE = cd $(LP_RUN) && FLOW_VARIANT=lp $(MAKE) --no-print-directory -f $(CURDIR)/Makefile \
 	RTL_DIR=$(CURDIR)/$(ECO_SRC)/rtl THREADS=$(THREADS)
 
-.PHONY: lp-run lp-synth lp-floorplan lp-place lp-cts lp-grt lp-route lp-eco lp-final lp-gds lp-views \
+.PHONY: lp-spare-mix lp-run lp-synth lp-floorplan lp-place lp-cts lp-grt lp-route lp-eco lp-final lp-gds lp-views \
 	lp-signoff lp-frozen lp-spares lp-ci lp-power-sources lp-picture
+
+# Spare mix from 1.1's patch: fails when flow/spare_mix.tcl is not what the patch gives
+lp-spare-mix: $(ECO_FLOW)/patch.json
+	@mkdir -p $(LP_DIR)
+	$(PYTHON) eco/spare_mix.py $(ECO_FLOW)/patch.json $(LP_DIR)/spare_mix.tcl
+	@cmp -s $(LP_DIR)/spare_mix.tcl flow/spare_mix.tcl || \
+		{ echo "lp-spare-mix: flow/spare_mix.tcl is not what the patch gives; copy $(LP_DIR)/spare_mix.tcl over it"; exit 1; }
 
 lp-run:
 	@mkdir -p $(LP_FLOW)
