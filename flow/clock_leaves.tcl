@@ -32,7 +32,7 @@ proc leaf_drivers {} {
     return $found
 }
 
-# Clock gates with more registers than one leaf can take, or already driving leaves of their own
+# Clock gates with more registers than one leaf can take, or already driving several leaves
 proc wide_gates {} {
     global scan clock_tree
     set gates {}
@@ -43,7 +43,7 @@ proc wide_gates {} {
             if {[$iterm isInputSignal]} { lappend loads $iterm }
         }
         set buffered [llength [lsearch -all -glob [lmap iterm $loads { [[$iterm getInst] getMaster] getName }] sg13g2_buf_*]]
-        if {[llength $loads] > $clock_tree(max_fanout) || $buffered} { lappend gates $inst }
+        if {[llength $loads] > $clock_tree(max_fanout) || $buffered > 1} { lappend gates $inst }
     }
     return $gates
 }

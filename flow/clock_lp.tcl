@@ -34,14 +34,30 @@ dict for {strip sinks} $posterior_sinks {
 lassign [message_column] x0 y0 x1 y1
 set column_blockage [odb::dbBlockage_create [block] [microns_to_dbu $x0] [microns_to_dbu $y0] [microns_to_dbu $x1] [microns_to_dbu $y1]]
 
-# Wide gates get one level of leaves and a feed of their own
-# A lane entry's gate drives its eight registers itself and sits in the tree as a leaf. The
-# control gates with 32 registers drive four leaves, a stage more, so they are fed earlier.
-foreach gate [wide_gates] {
-    set leaves [build_gate_leaves $gate]
-    [$gate findITerm CLK] disconnect
-    puts "[$gate getName]: $leaves leaves"
+# Every clock gate drives leaves of its own
+# A lane entry's eight registers spread over about 200 um, too far for the gate's own drive, so each
+# gate gets one buf_4 leaf at its registers' centre and moves beside it. The control gates with 32
+# registers drive four leaves and get a feed of their own a stage earlier. The lane gates stay
+# sinks of the tree, a leaf stage later than the free registers' leaves, which the free tree's
+# root makes up below.
+set gates {}
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq $scan(clock_gate)} { lappend gates $inst }
 }
+set wide {}
+foreach gate $gates {
+    set leaves [build_gate_leaves $gate]
+    if {$leaves > 1} {
+        [$gate findITerm CLK] disconnect
+        lappend wide [$gate getName]
+        continue
+    }
+    set leaf [[block] findInst gate_leaf_[string map {. _ [ _ ] _} [$gate getName]]_0]
+    lassign [$leaf getLocation] x y
+    $gate setLocation [expr {$x + [[$leaf getMaster] getWidth]}] $y
+}
+puts "[llength $gates] clock gates on leaves of their own, [llength $wide] of them fed apart: $wide"
+detailed_placement
 
 clock_tree_synthesis -clk_nets {clk hclk} -root_buf $clock_tree(root_buffer) -buf_list $clock_tree(buffers) \
     -sink_clustering_buffer $clock_tree(leaf_buffer) -sink_clustering_enable \
@@ -59,8 +75,19 @@ set branch_buffer $clock_tree(branch_buffer)
 
 split_clock_nets
 
-# Leaves evened out, then the root delay
+# Free registers' tree delayed at its root until it meets the gated registers, as 1.0 does on the
+# global routes
 set_propagated_clock [all_clocks]
+set gated [gated_registers]
+for {set added 0} {$added < 4} {incr added} {
+    estimate_parasitics -placement
+    lassign [gated_and_free_means $gated] gated_mean free_mean
+    puts [format "%d gated registers at %.3f ns, free ones at %.3f ns, %d delay buffers" [dict size $gated] $gated_mean $free_mean $added]
+    if {$gated_mean - $free_mean < $clock_tree(stage_delay) / 2} break
+    delay_free_tree $added
+}
+
+# Leaves evened out, then the root delay
 set leaf_stages 0
 for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
