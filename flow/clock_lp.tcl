@@ -31,9 +31,6 @@ dict for {strip sinks} $posterior_sinks {
     foreach iterm $sinks { $iterm disconnect }
     puts "[llength $sinks] registers in $strip leave the register tree"
 }
-lassign [message_column] x0 y0 x1 y1
-set column_blockage [odb::dbBlockage_create [block] [microns_to_dbu $x0] [microns_to_dbu $y0] [microns_to_dbu $x1] [microns_to_dbu $y1]]
-
 # Every clock gate drives leaves of its own
 # A lane entry's eight registers spread over about 200 um, too far for the gate's own drive, so each
 # gate gets one buf_4 leaf at its registers' centre and moves beside it. The control gates with 32
@@ -58,6 +55,9 @@ foreach gate $gates {
 }
 puts "[llength $gates] clock gates on leaves of their own, [llength $wide] of them fed apart: $wide"
 detailed_placement
+
+lassign [message_column] x0 y0 x1 y1
+set column_blockage [odb::dbBlockage_create [block] [microns_to_dbu $x0] [microns_to_dbu $y0] [microns_to_dbu $x1] [microns_to_dbu $y1]]
 
 clock_tree_synthesis -clk_nets {clk hclk} -root_buf $clock_tree(root_buffer) -buf_list $clock_tree(buffers) \
     -sink_clustering_buffer $clock_tree(leaf_buffer) -sink_clustering_enable \
