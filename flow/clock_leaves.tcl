@@ -191,22 +191,26 @@ proc remove_root_delay {} {
     foreach iterm $loads { $iterm connect $port_net }
 }
 
-# Stages of root delay that bring the latest register to its slow-corner target, by measuring one
-# trial chain and taking its delay per stage
+# Stages of root delay that bring the latest register to its slow-corner target: the port buffer
+# alone is measured first, since it drives the long wire to the tree's root better than the port
+# does, then a trial chain gives the delay of a stage
 proc tune_root_delay {stage edit_begin edit_end} {
     global clock_tree
     set targets [dict get $clock_tree(latest_register) $stage]
     set target [dict get $targets slow]
-    set before [lindex [dict get [insertion_extremes] slow] 0]
     set trial 4
-    uplevel #0 $edit_begin
-    if {[[block] findInst clock_root_delay_0] ne "NULL"} { remove_root_delay }
-    build_root_delay $trial
-    uplevel #0 $edit_end
-    set after [lindex [dict get [insertion_extremes] slow] 0]
-    set per_stage [expr {($after - $before) / ($trial + 1)}]
-    set stages [expr {max(0, round(($target - $before) / $per_stage) - 1)}]
-    puts [format "root delay: latest register %.3f ns bare, %.3f ns a stage, %d stages for %.3f ns" $before $per_stage $stages $target]
+    set latest {}
+    foreach stages [list 0 $trial] {
+        uplevel #0 $edit_begin
+        if {[[block] findInst clock_root_delay_0] ne "NULL"} { remove_root_delay }
+        build_root_delay $stages
+        uplevel #0 $edit_end
+        lappend latest [lindex [dict get [insertion_extremes] slow] 0]
+    }
+    lassign $latest bare loaded
+    set per_stage [expr {($loaded - $bare) / $trial}]
+    set stages [expr {max(0, round(($target - $bare) / $per_stage))}]
+    puts [format "root delay: latest register %.3f ns behind the port buffer, %.3f ns a stage, %d stages for %.3f ns" $bare $per_stage $stages $target]
     uplevel #0 $edit_begin
     remove_root_delay
     build_root_delay $stages
@@ -214,114 +218,6 @@ proc tune_root_delay {stage edit_begin edit_end} {
     dict for {corner pair} [insertion_extremes] {
         puts [format "root delay: %s latest register %.3f ns, target %.3f" $corner [lindex $pair 0] [dict get $targets $corner]]
     }
-}
-
-# Tree buffers that can take one more load, with their place and slow arrival. As clock_branches.tcl
-# has it, with the root delay chain among the sources, since the SRAM branch taps it.
-proc tree_sources {} {
-    global clock_tree
-    sta::worst_slack_cmd max
-    set found {}
-    foreach inst [[block] getInsts] {
-        if {[[$inst getMaster] getName] ni $clock_tree(leaf_sizes) || ![regexp {^(clkbuf|delaybuf|clock_root_delay)} [$inst getName]]} continue
-        set output [$inst findITerm X]
-        set net [$output getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-        if {[llength [$net getITerms]] - 1 >= $clock_tree(max_fanout)} continue
-        set arrival [slow_arrival $output]
-        if {$arrival eq ""} continue
-        set box [$inst getBBox]
-        lappend found [list [$inst getName] [microns [$box xMin]] [microns [$box yMin]] $arrival]
-    }
-    return $found
-}
-
-# Clock nets over the fanout limit split into groups of neighbours under new buffers, as
-# clock.tcl does for the hclk root
-proc split_clock_nets {} {
-    global clock_tree
-    set splits 0
-    foreach net [[block] getNets] {
-        if {[$net getSigType] ne "CLOCK" && [$net getName] ni {clk hclk}} continue
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} { lappend loads $iterm }
-        }
-        if {[llength $loads] <= $clock_tree(max_fanout)} continue
-        set groups [expr {int(ceil([llength $loads] / double($clock_tree(max_fanout))))}]
-        set keyed [lmap iterm $loads { list [lindex [centre [list $iterm]] 0] $iterm }]
-        set ordered [lmap item [lsort -real -index 0 $keyed] { lindex $item 1 }]
-        for {set part 0} {$part < $groups} {incr part} {
-            set members [lrange $ordered [expr {$part * [llength $ordered] / $groups}] [expr {($part + 1) * [llength $ordered] / $groups - 1}]]
-            set branch [add_clock_buffer clock_split_$splits $clock_tree(branch_buffer) $net {*}[centre $members]]
-            foreach iterm $members {
-                $iterm disconnect
-                $iterm connect $branch
-            }
-            incr splits
-        }
-        puts "clock net [$net getName] split from [llength $loads] loads into $groups branches"
-    }
-    return $splits
-}
-
-# Posterior channels: the free rows between the stacked SRAMs' pin edges, as {name y0 y1 x0}
-proc posterior_strips {} {
-    global macros
-    set boxes {}
-    foreach wrapper $macros(posterior) {
-        set box [[sram_of $wrapper] getBBox]
-        lappend boxes [list [microns [$box yMin]] [microns [$box yMax]] [microns [$box xMin]]]
-    }
-    set boxes [lsort -real -index 0 $boxes]
-    set strips {}
-    foreach lower [lrange $boxes 0 end-1] upper [lrange $boxes 1 end] {
-        if {[lindex $upper 0] - [lindex $lower 1] < 4 * $macros(keepout)} continue
-        lappend strips [list posterior[llength $strips] [lindex $lower 1] [lindex $upper 0] [tcl::mathfunc::max [lindex $lower 2] [lindex $upper 2]]]
-    }
-    return $strips
-}
-
-# Register clock pins on clk inside a posterior channel, {strip {iterms}}
-proc posterior_strip_sinks {} {
-    set found {}
-    set strips [posterior_strips]
-    foreach iterm [[[block] findNet clk] getITerms] {
-        if {![$iterm isInputSignal] || ![is_register [$iterm getInst]]} continue
-        lassign [centre [list $iterm]] x y
-        foreach strip $strips {
-            lassign $strip name y0 y1 x0
-            if {$x > $x0 && $y > $y0 && $y < $y1} { dict lappend found $name $iterm }
-        }
-    }
-    return $found
-}
-
-# Branches of the posterior channels' leaves, fed at the channel's west mouth
-proc posterior_branches {} {
-    global macros
-    set branches {}
-    foreach strip [posterior_strips] {
-        lassign $strip strip_name y0 y1 x0
-        set name channel_clock_$strip_name
-        set top {}
-        foreach inst [[block] getInsts] {
-            if {[regexp "^${name}_level(\\d+)_\\d+\$" [$inst getName] -> level]} { lappend top [list $level $inst] }
-        }
-        if {![llength $top]} continue
-        set inner [expr {[tcl::mathfunc::max {*}[lmap item $top { lindex $item 0 }]] + 1}]
-        set loads [lmap item $top { if {[lindex $item 0] != $inner - 1} continue; [lindex $item 1] findITerm A }]
-        set sinks {}
-        foreach item $top {
-            if {[lindex $item 0] != 0} continue
-            foreach iterm [[[[lindex $item 1] findITerm X] getNet] getITerms] {
-                if {[$iterm isInputSignal]} { lappend sinks $iterm }
-            }
-        }
-        set mouth [list [expr {$x0 - 2 * $macros(keepout)}] [expr {($y0 + $y1) / 2}]]
-        dict set branches $name [dict create loads $loads sinks $sinks driver $mouth mouth $mouth offset 0.0 inner $inner]
-    }
-    return $branches
 }
 
 proc report_insertion {stage} {
