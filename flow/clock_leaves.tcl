@@ -232,3 +232,44 @@ proc report_insertion {stage} {
     }
     close $channel
 }
+
+# Register arrivals by sink group at each loaded corner: behind a lane gate, behind a control gate,
+# in a channel or strip, spare, and the other free registers
+proc report_sink_groups {stage} {
+    global report_dir
+    sta::worst_slack_cmd max
+    set groups {}
+    foreach iterm [clock_sink_pins] {
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        set net [$iterm getNet]
+        set group free
+        set driver [driver_of $net]
+        while {$driver ne ""} {
+            set driver_inst [$driver getInst]
+            set master [[$driver_inst getMaster] getName]
+            if {[string match *lgcp* $master]} {
+                set group [expr {[string match *g_entry* [$driver_inst getName]] ? "lane_gated" : "control_gated"}]
+                break
+            }
+            if {[string match channel_clock_* [$driver_inst getName]]} { set group channel; break }
+            set input [$driver_inst findITerm A]
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+            set driver [driver_of [$input getNet]]
+        }
+        if {[string match spare_* $name]} { set group spare }
+        foreach corner $::loaded_corners {
+            set time [arrival_at $iterm $corner]
+            if {$time ne ""} { dict lappend groups "$group $corner" $time }
+        }
+    }
+    set channel [open $report_dir/${stage}_sink_groups.txt w]
+    puts $channel [format "%-14s %-6s %6s %8s %8s %8s" group corner count min_ns mean_ns max_ns]
+    foreach key [lsort [dict keys $groups]] {
+        set times [dict get $groups $key]
+        puts $channel [format "%-14s %-6s %6d %8.3f %8.3f %8.3f" {*}$key [llength $times] [tcl::mathfunc::min {*}$times] \
+            [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
+    }
+    close $channel
+    puts [read [open $report_dir/${stage}_sink_groups.txt]]
+}

@@ -96,18 +96,20 @@ for {set round 0} {$round < 3} {incr round} {
 estimate_parasitics -placement
 tune_root_delay cts {} {estimate_parasitics -placement}
 
-# SRAM, strip and wide gate feeds
-# The SRAM branch aims a little after the earliest pin's target, so that the spread of its five
-# pairs straddles it.
+# Channel, strip and control gate feeds first, since they load the tree and move the mean, then
+# the SRAM branch, which aims a little after the earliest pin's target so that the spread of its
+# five pairs straddles it
 set branches [dict merge [clock_branches] [posterior_branches] [gate_branches]]
+set feeds [lsearch -all -inline -not -glob [dict keys $branches] sram_clock_*]
+set stage_delays [dict map {name branch} $branches { expr {0.17} }]
+tune_branches $branches $feeds 6 0.05 {} {estimate_parasitics -placement} $stage_delays
 set sram_target [expr {[dict get $clock_tree(earliest_sram) cts slow] + 0.05}]
-set clock_tree(sram_advance) [expr {[register_mean] - $sram_target}]
+set sram_offset [expr {$sram_target - [register_mean]}]
 set branches [dict map {name branch} $branches {
-    if {[string match sram_clock_* $name]} { dict set branch offset [expr {-$clock_tree(sram_advance)}] }
+    if {[string match sram_clock_* $name]} { dict set branch offset $sram_offset }
     set branch
 }]
-set stage_delays [dict map {name branch} $branches { expr {0.17} }]
-tune_branches $branches [dict keys $branches] 4 0.05 {} {estimate_parasitics -placement} $stage_delays
+tune_branches $branches [lsearch -all -inline -glob [dict keys $branches] sram_clock_*] 6 0.05 {} {estimate_parasitics -placement} $stage_delays
 detailed_placement
 
 # Fanout of every clock net
@@ -124,14 +126,15 @@ set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
 report_clock_arrivals cts_tree
+report_sink_groups cts_tree
 report_insertion cts
+save_stage 4_cts_tree
 lassign $clock_tree(sram_advance_range) low high
 foreach {pin advance} [sram_advances slow] {
     if {$advance < $low || $advance > $high} {
         error [format "%s clock is %.3f ns ahead of the registers, planned %.1f to %.1f ns" $pin $advance $low $high]
     }
 }
-save_stage 4_cts_tree
 
 # Repair with the tree in place, both corners
 repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
