@@ -19,8 +19,13 @@ RTL_DIR ?= rtl
 RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
 SETTINGS := flow/settings.tcl
 
-# Release 1.2, the low-power derivative, runs these stages in its own run folder with FLOW_VARIANT=lp
-# (lp/lp.mk): its settings on top, spare cells at placement and its own clock tree scripts
+# Release 1.2, the low-power derivative, runs these stages in its own run folder with VARIANT=lp
+# (lp/lp.mk): its settings on top, spare cells at placement and its own clock tree scripts. The
+# scripts read FLOW_VARIANT, which only VARIANT sets, so a variable left in the environment never
+# turns 1.0's build into the derivative.
+VARIANT ?=
+override FLOW_VARIANT := $(VARIANT)
+export FLOW_VARIANT
 ifeq ($(FLOW_VARIANT),lp)
 SETTINGS += flow/settings_lp.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/scan.tcl flow/spares.tcl flow/spare_mix.tcl

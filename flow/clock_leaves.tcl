@@ -42,13 +42,15 @@ proc wide_gates {} {
         foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
             if {[$iterm isInputSignal]} { lappend loads $iterm }
         }
-        set buffered [llength [lsearch -all -glob [lmap iterm $loads { [[$iterm getInst] getMaster] getName }] sg13g2_buf_*]]
-        if {[llength $loads] > $clock_tree(max_fanout) || $buffered > 1} { lappend gates $inst }
+        set drivers [llength [lsearch -all -glob [lmap iterm $loads { [$iterm getInst] getName }] gate_driver_*]]
+        if {[llength $loads] > $clock_tree(max_fanout) || $drivers} { lappend gates $inst }
     }
     return $gates
 }
 
-# A wide gate's registers in runs of at most max_fanout along x, each run under a leaf at its centre
+# A gate's registers in runs of at most max_fanout along x, each run under a leaf at its centre.
+# A gate with several leaves drives them through one buffer beside it, since its own output
+# spread over the leaves of 32 registers gave a 1.2 ns edge at the slow corner.
 proc build_gate_leaves {gate} {
     global clock_tree
     set net [[$gate findITerm GCLK] getNet]
@@ -60,11 +62,17 @@ proc build_gate_leaves {gate} {
     set ordered [lmap item [lsort -real -index 0 $keyed] { lindex $item 1 }]
     set groups [expr {int(ceil([llength $ordered] / double($clock_tree(max_fanout))))}]
     set base [string map {. _ [ _ ] _} [$gate getName]]
+    set leaf_input $net
+    if {$groups > 1} {
+        foreach iterm $sinks { $iterm disconnect }
+        lassign [centre [list [$gate findITerm GCLK]]] x y
+        set leaf_input [add_clock_buffer gate_driver_$base $clock_tree(gate_driver) $net $x $y]
+    }
     for {set part 0} {$part < $groups} {incr part} {
         set members [lrange $ordered [expr {$part * [llength $ordered] / $groups}] [expr {($part + 1) * [llength $ordered] / $groups - 1}]]
-        set leaf_net [add_clock_buffer gate_leaf_${base}_$part $clock_tree(leaf_buffer) $net {*}[centre $members]]
+        set leaf_net [add_clock_buffer gate_leaf_${base}_$part $clock_tree(leaf_buffer) $leaf_input {*}[centre $members]]
         foreach iterm $members {
-            $iterm disconnect
+            if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
             $iterm connect $leaf_net
         }
     }
@@ -77,15 +85,22 @@ proc gate_branches {} {
     foreach gate [wide_gates] {
         set pin [$gate findITerm CLK]
         set sinks {}
-        foreach leaf [[[$gate findITerm GCLK] getNet] getITerms] {
-            if {![$leaf isInputSignal]} continue
-            foreach iterm [[[[$leaf getInst] findITerm X] getNet] getITerms] {
-                if {[$iterm isInputSignal]} { lappend sinks $iterm }
+        set nets [list [[$gate findITerm GCLK] getNet]]
+        while {[llength $nets]} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    if {[is_register $inst]} { lappend sinks $iterm; continue }
+                    lappend next [[$inst findITerm X] getNet]
+                }
             }
+            set nets $next
         }
         set place [centre [list $pin]]
         set name gate_clock_[string map {. _ [ _ ] _} [$gate getName]]
-        dict set branches $name [dict create loads [list $pin] sinks $sinks driver $place mouth $place offset 0.0 inner 2]
+        dict set branches $name [dict create loads [list $pin] sinks $sinks driver $place mouth $place offset 0.0 inner 3]
     }
     return $branches
 }
@@ -218,6 +233,114 @@ proc tune_root_delay {stage edit_begin edit_end} {
     dict for {corner pair} [insertion_extremes] {
         puts [format "root delay: %s latest register %.3f ns, target %.3f" $corner [lindex $pair 0] [dict get $targets $corner]]
     }
+}
+
+# Tree buffers that can take one more load, with their place and slow arrival. As clock_branches.tcl
+# has it, with the root delay chain among the sources, since the SRAM branch taps it.
+proc tree_sources {} {
+    global clock_tree
+    sta::worst_slack_cmd max
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] ni $clock_tree(leaf_sizes) || ![regexp {^(clkbuf|delaybuf|clock_root_delay)} [$inst getName]]} continue
+        set output [$inst findITerm X]
+        set net [$output getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        if {[llength [$net getITerms]] - 1 >= $clock_tree(max_fanout)} continue
+        set arrival [slow_arrival $output]
+        if {$arrival eq ""} continue
+        set box [$inst getBBox]
+        lappend found [list [$inst getName] [microns [$box xMin]] [microns [$box yMin]] $arrival]
+    }
+    return $found
+}
+
+# Clock nets over the fanout limit split into groups of neighbours under new buffers, as
+# clock.tcl does for the hclk root
+proc split_clock_nets {} {
+    global clock_tree
+    set splits 0
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ne "CLOCK" && [$net getName] ni {clk hclk}} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        if {[llength $loads] <= $clock_tree(max_fanout)} continue
+        set groups [expr {int(ceil([llength $loads] / double($clock_tree(max_fanout))))}]
+        set keyed [lmap iterm $loads { list [lindex [centre [list $iterm]] 0] $iterm }]
+        set ordered [lmap item [lsort -real -index 0 $keyed] { lindex $item 1 }]
+        for {set part 0} {$part < $groups} {incr part} {
+            set members [lrange $ordered [expr {$part * [llength $ordered] / $groups}] [expr {($part + 1) * [llength $ordered] / $groups - 1}]]
+            set branch [add_clock_buffer clock_split_$splits $clock_tree(branch_buffer) $net {*}[centre $members]]
+            foreach iterm $members {
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            incr splits
+        }
+        puts "clock net [$net getName] split from [llength $loads] loads into $groups branches"
+    }
+    return $splits
+}
+
+# Posterior channels: the free rows between the stacked SRAMs' pin edges, as {name y0 y1 x0}
+proc posterior_strips {} {
+    global macros
+    set boxes {}
+    foreach wrapper $macros(posterior) {
+        set box [[sram_of $wrapper] getBBox]
+        lappend boxes [list [microns [$box yMin]] [microns [$box yMax]] [microns [$box xMin]]]
+    }
+    set boxes [lsort -real -index 0 $boxes]
+    set strips {}
+    foreach lower [lrange $boxes 0 end-1] upper [lrange $boxes 1 end] {
+        if {[lindex $upper 0] - [lindex $lower 1] < 4 * $macros(keepout)} continue
+        lappend strips [list posterior[llength $strips] [lindex $lower 1] [lindex $upper 0] [tcl::mathfunc::max [lindex $lower 2] [lindex $upper 2]]]
+    }
+    return $strips
+}
+
+# Register clock pins on clk inside a posterior channel, {strip {iterms}}
+proc posterior_strip_sinks {} {
+    set found {}
+    set strips [posterior_strips]
+    foreach iterm [[[block] findNet clk] getITerms] {
+        if {![$iterm isInputSignal] || ![is_register [$iterm getInst]]} continue
+        lassign [centre [list $iterm]] x y
+        foreach strip $strips {
+            lassign $strip name y0 y1 x0
+            if {$x > $x0 && $y > $y0 && $y < $y1} { dict lappend found $name $iterm }
+        }
+    }
+    return $found
+}
+
+# Branches of the posterior channels' leaves, fed at the channel's west mouth
+proc posterior_branches {} {
+    global macros
+    set branches {}
+    foreach strip [posterior_strips] {
+        lassign $strip strip_name y0 y1 x0
+        set name channel_clock_$strip_name
+        set top {}
+        foreach inst [[block] getInsts] {
+            if {[regexp "^${name}_level(\\d+)_\\d+\$" [$inst getName] -> level]} { lappend top [list $level $inst] }
+        }
+        if {![llength $top]} continue
+        set inner [expr {[tcl::mathfunc::max {*}[lmap item $top { lindex $item 0 }]] + 1}]
+        set loads [lmap item $top { if {[lindex $item 0] != $inner - 1} continue; [lindex $item 1] findITerm A }]
+        set sinks {}
+        foreach item $top {
+            if {[lindex $item 0] != 0} continue
+            foreach iterm [[[[lindex $item 1] findITerm X] getNet] getITerms] {
+                if {[$iterm isInputSignal]} { lappend sinks $iterm }
+            }
+        }
+        set mouth [list [expr {$x0 - 2 * $macros(keepout)}] [expr {($y0 + $y1) / 2}]]
+        dict set branches $name [dict create loads $loads sinks $sinks driver $mouth mouth $mouth offset 0.0 inner $inner]
+    }
+    return $branches
 }
 
 proc report_insertion {stage} {

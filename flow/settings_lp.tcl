@@ -30,6 +30,7 @@ set clock_tree(leaf_sizes) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # Feeds of the SRAM branch and the wide gates, splits of wide nets, and the channels' leaves
 set clock_tree(branch_buffer) sg13g2_buf_16
 set clock_tree(strip_leaf_buffer) sg13g2_buf_4
+set clock_tree(gate_driver) sg13g2_buf_8
 
 # Insertion delay of 1.1, which the chip's tree is balanced to: the latest register and the
 # earliest SRAM clock pin, in ns, as 1.0's flow reports them at the same stage (same estimates,

@@ -1,6 +1,6 @@
 # Release 1.2, the low-power derivative of 1.1 (included from the Makefile)
 #
-# 1.1's patched sources (make eco-source) go through the block's flow again, with FLOW_VARIANT=lp
+# 1.1's patched sources (make eco-source) go through the block's flow again, with VARIANT=lp
 # selecting flow/settings_lp.tcl, the spare cells and the derivative's clock tree scripts. The
 # stages run in build/lp/run, which links every entry of the project but build/ and keeps the
 # derivative's databases in its own build/flow.
@@ -9,7 +9,7 @@ LP_DIR := build/lp
 LP_RUN := $(LP_DIR)/run
 LP_FLOW := $(LP_RUN)/build/flow
 LP_CONFIG := signoff/jaufen_ldpc_lp.toml
-LP_MAKE = cd $(LP_RUN) && FLOW_VARIANT=lp $(MAKE) --no-print-directory -f $(CURDIR)/Makefile \
+LP_MAKE = cd $(LP_RUN) && $(MAKE) --no-print-directory -f $(CURDIR)/Makefile VARIANT=lp \
 	RTL_DIR=$(CURDIR)/$(ECO_SRC)/rtl THREADS=$(THREADS)
 
 .PHONY: lp-spare-mix lp-run lp-synth lp-floorplan lp-place lp-cts lp-grt lp-route lp-eco lp-final lp-gds lp-views \
