@@ -179,10 +179,10 @@ proc build_root_delay {stages} {
     lassign [centre $loads] x1 y1
     foreach iterm $loads { $iterm disconnect }
     set net [add_clock_buffer clock_root_delay_0 $clock_tree(port_buffer) $port_net $x0 $y0]
+    # The chain sits beside the tree's root, a short wire a stage, so each stage adds the same
+    # delay and the port buffer alone drives the long wire
     for {set index 1} {$index <= $stages} {incr index} {
-        set x [expr {$x0 + ($x1 - $x0) * $index / ($stages + 1.0)}]
-        set y [expr {$y0 + ($y1 - $y0) * $index / ($stages + 1.0)}]
-        set net [add_clock_buffer clock_root_delay_$index $clock_tree(delay_buffer) $net $x $y]
+        set net [add_clock_buffer clock_root_delay_$index $clock_tree(delay_buffer) $net $x1 [expr {$y1 + 4 * $index}]]
     }
     foreach iterm $loads { $iterm connect $net }
 }

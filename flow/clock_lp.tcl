@@ -96,8 +96,8 @@ for {set round 0} {$round < 3} {incr round} {
 estimate_parasitics -placement
 
 # Channel, strip and control gate feeds first, since they load the tree and move the mean, then
-# the root delay, then the SRAM branch, which aims a little after the earliest pin's target so
-# that the spread of its five pairs straddles it
+# the root delay, then the SRAM branch, aimed at 1.0's earliest pin at the slow corner (the typical
+# and fast corners then come about 0.05 ns late, inside the drop-in window)
 set branches [dict merge [clock_branches] [posterior_branches] [gate_branches]]
 set feeds [lsearch -all -inline -not -glob [dict keys $branches] sram_clock_*]
 set stage_delays [dict map {name branch} $branches { expr {0.17} }]
@@ -106,7 +106,7 @@ tune_branches $branches $feeds 6 0.05 {} {estimate_parasitics -placement} $stage
 # Root delay once the feeds load the tree; it moves every arrival below it alike
 tune_root_delay cts {} {estimate_parasitics -placement}
 
-set sram_target [expr {[dict get $clock_tree(earliest_sram) cts slow] + 0.05}]
+set sram_target [expr {[dict get $clock_tree(earliest_sram) cts slow]}]
 set sram_offset [expr {$sram_target - [register_mean]}]
 set branches [dict map {name branch} $branches {
     if {[string match sram_clock_* $name]} { dict set branch offset $sram_offset }

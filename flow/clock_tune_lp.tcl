@@ -40,7 +40,7 @@ tune_root_delay tuned begin_clock_edit end_clock_edit
 
 # Feeds measured on the routes and rebuilt where they miss by more than a tenth of a nanosecond
 set branches [dict merge [clock_branches] [posterior_branches] [gate_branches]]
-set sram_target [expr {[dict get $clock_tree(earliest_sram) tuned slow] + 0.05}]
+set sram_target [expr {[dict get $clock_tree(earliest_sram) tuned slow]}]
 set sram_offset [expr {$sram_target - [register_mean]}]
 set branches [dict map {name branch} $branches {
     if {[string match sram_clock_* $name]} { dict set branch offset $sram_offset }
