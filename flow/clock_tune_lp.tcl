@@ -35,36 +35,42 @@ for {set round 0} {$round < 2} {incr round} {
     if {$changed == 0} break
 }
 
-# Root delay against 1.0's tree at this stage
+# Feeds measured on the routes and rebuilt where they miss by more than a tenth of a nanosecond:
+# channels, strips and control gates first, then the root delay, then the SRAM branch
+proc retune_feeds {branches names} {
+    set stage_delays {}
+    set retune {}
+    set mean [register_mean]
+    foreach name $names {
+        set branch [dict get $branches $name]
+        lassign [feed_origin $name] source source_arrival feeds
+        set arrival [branch_arrival $branch]
+        dict set stage_delays $name [expr {($arrival - $source_arrival) / ($feeds + 1 + [dict get $branch inner])}]
+        set target [expr {$mean + [dict get $branch offset]}]
+        puts [format "%-40s arrives %.3f ns on the routes, target %.3f" $name $arrival $target]
+        if {abs($arrival - $target) > 0.1} { lappend retune $name }
+    }
+    if {[llength $retune]} {
+        begin_clock_edit
+        foreach name $retune { remove_feed $name [dict get $branches $name] }
+        tune_branches $branches $retune 3 0.1 begin_clock_edit end_clock_edit $stage_delays
+    }
+}
+
+set branches [dict merge [clock_branches] [posterior_branches] [gate_branches]]
+retune_feeds $branches [lsearch -all -inline -not -glob [dict keys $branches] sram_clock_*]
+
 tune_root_delay tuned begin_clock_edit end_clock_edit
 
-# Feeds measured on the routes and rebuilt where they miss by more than a tenth of a nanosecond
-set branches [dict merge [clock_branches] [posterior_branches] [gate_branches]]
-set sram_target [expr {[dict get $clock_tree(earliest_sram) tuned slow]}]
-set sram_offset [expr {$sram_target - [register_mean]}]
+set sram_offset [expr {[dict get $clock_tree(earliest_sram) tuned slow] - [register_mean]}]
 set branches [dict map {name branch} $branches {
     if {[string match sram_clock_* $name]} { dict set branch offset $sram_offset }
     set branch
 }]
-set stage_delays {}
-set retune {}
-set mean [register_mean]
-foreach name [dict keys $branches] {
-    set branch [dict get $branches $name]
-    lassign [feed_origin $name] source source_arrival feeds
-    set arrival [branch_arrival $branch]
-    dict set stage_delays $name [expr {($arrival - $source_arrival) / ($feeds + 1 + [dict get $branch inner])}]
-    set target [expr {$mean + [dict get $branch offset]}]
-    puts [format "%-40s arrives %.3f ns on the routes, target %.3f" $name $arrival $target]
-    if {abs($arrival - $target) > 0.1} { lappend retune $name }
-}
-if {[llength $retune]} {
-    begin_clock_edit
-    foreach name $retune { remove_feed $name [dict get $branches $name] }
-    tune_branches $branches $retune 3 0.1 begin_clock_edit end_clock_edit $stage_delays
-}
+retune_feeds $branches [lsearch -all -inline -glob [dict keys $branches] sram_clock_*]
 
 report_clock_arrivals clock_tuned
+report_sink_groups clock_tuned
 report_insertion tuned
 
 # Registers with a slow output edge take their size-2 twin, as in clock_tune.tcl
