@@ -339,3 +339,123 @@ that the ECO's trials found in the first RTL (runs/eco-1.1.rst).
      - The accepted status word is registered and the counts move a cycle
        later, which the interface states.
      - sign-off slack check, ``reveal`` (reads around each status word)
+
+Release 1.2
+-----------
+
+The low-power derivative was reviewed by one reviewer who had no part in it,
+from the requirements, the specification's *Low-power derivative* section,
+the locked limits and the flow scripts as they stood, with read-only timing
+sessions on a trial clock tree (runs/clock-trials-1.2.rst, trial 7) and on
+1.0's release databases. The review hunted failures between the parts. LP-1
+to LP-4 are the findings of the plan's own review, carried forward.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - LP-1
+     - A tree without 1.1's root delay buffers and dummy loads reaches the
+       clk registers about 0.6 ns earlier at the slow corner. The chip's tree
+       and link timing were balanced to 1.1's insertion delay (1.325 to 2.809
+       ns at slow in the Liberty), so outputs launch early and cost hold at
+       the chip.
+     - high
+     - Drop-in includes the clk and hclk insertion delays at each corner
+       within 0.1 ns of 1.1's and the clock ports' pin capacitance within
+       10%. The delay is made at the root, a buf_16 port buffer where 1.1's
+       sat and a chain of buf_4 stages, tuned against 1.0's latest register
+       at each flow stage.
+     - ``make drop-in`` (scripts/check_drop_in.py) in ``make lp-signoff``,
+       and ``make drop-in-bad`` in CI
+   * - LP-2
+     - If a power goal stays pending after three attempts, ``--release``
+       ends SIGNOFF FAIL, since a goal cannot stand open at a release.
+     - medium
+     - ``--release`` runs only when tb/pending holds no row of
+       jaufen_ldpc_lp; otherwise it is recorded as not run, with the open
+       rows, and the release note says that 1.2 is not signed off.
+     - the release run's record of every step's exit status
+   * - LP-3
+     - No committed record held a DEF checksum or a per-instance power
+       breakdown, and hashes taken after the first flow edit would build
+       that edit into the reference.
+     - medium
+     - A baseline run of ``make eco-gds`` on main before any flow change,
+       which commits both final DEFs' sha256 and the power breakdown
+       (runs/baseline-1.2.rst).
+     - the DEF comparisons of the next release run
+   * - LP-4
+     - A spare register with its clock tied can never be clocked in a
+       metal-only change, since the kit's fanout limit of 8 binds clock
+       nets and every leaf is full.
+     - high
+     - Spare registers are ordinary sinks of ungated clk leaves, with D
+       tied low, RESET_B tied high and their scan pins on the clk chains.
+       About 2% of the logic cells, each kind at least as many as 1.1's
+       patch used.
+     - ``make scan-shift`` and ``make lp-spares`` on the derivative's
+       database, and check-layout's skew with the spares as sinks
+   * - LP-5
+     - A commit that reworked the root delay procedure dropped five other
+       procedures from flow/clock_leaves.tcl, and the clock stage stopped
+       with ``invalid command name "posterior_strip_sinks"``.
+     - high
+     - The procedures were restored.
+     - the derivative's clock stage in the first full run
+   * - LP-6
+     - A lane entry's eight registers spread over about 200 um, so a lane
+       gate driving them itself gave 0.32 ns clock pin edges at the typical
+       corner (limit 0.15 ns) on all 4,096 of them. A control gate driving
+       four leaves spread over up to 700 um gave a 1.25 ns edge at slow,
+       over the SDC's 1.2 ns.
+     - high
+     - Every gate drives a buf_4 leaf at its registers' centre and sits
+       beside it. A control gate drives its four leaves through a buf_8
+       beside it.
+     - sign-off clocks and electrical checks
+   * - LP-7
+     - The root delay was tuned before the channel and gate feeds, which
+       then loaded the tree and moved the latest register 0.21 ns at slow.
+       The SRAM branch aimed 0.05 ns late at slow lands about 0.1 ns late
+       at typical and fast, the edge of the drop-in window.
+     - high
+     - Feeds first, then the root delay, then the SRAM branch, in the clock
+       stage and again on the global routes. The SRAM branch aims at 1.0's
+       earliest pin at slow.
+     - the stages' insertion reports (``cts_insertion.txt``,
+       ``tuned_insertion.txt``) and ``make drop-in``
+   * - LP-8
+     - Leaves were evened out at the slow corner only, and trial 7's fast
+       spread was 0.44 ns at the clock stage against the 0.3 ns limit.
+     - medium
+     - Late leaves, behind long feeds of the tree, move to earlier tree
+       buffers within 300 um, and the leaves are evened out again on the
+       global routes.
+     - the stages' sink group reports and check-layout at the fast corner
+   * - LP-9
+     - The drop-in check compares only insertion delays and pin
+       capacitance. Relative to the latest register, the port registers'
+       clocks move by -0.14 to +0.17 ns against 1.0, and every port arc of
+       the Liberty with them.
+     - medium
+     - None in the check. The port budgets, which count from the mean
+       arrival, are 1.0's and are signed off, so a chip that times its links
+       against the budgets needs no change. A chip that times them against
+       1.1's Liberty arcs must take views/1.2 and time them again, which
+       the integration notes say.
+     - sign-off's sdc and slack checks of the port budgets
+   * - LP-10
+     - The Makefile and settings.tcl honoured FLOW_VARIANT from the
+       environment, so ``FLOW_VARIANT=lp make lp-signoff`` would also build
+       1.0's database as the derivative, and the frozen table would compare
+       the derivative with itself.
+     - low
+     - Only ``VARIANT=lp``, which lp/lp.mk passes to the run folder's make,
+       sets FLOW_VARIANT, and the Makefile overrides any other value.
+     - ``FLOW_VARIANT=lp make -n gds`` names 1.0's scripts

@@ -396,3 +396,47 @@ proc report_sink_groups {stage} {
     close $channel
     puts [read [open $report_dir/${stage}_sink_groups.txt]]
 }
+
+# Leaves whose input arrives late, behind a long feed of the tree, move to an earlier tree buffer
+# within reach whose output comes nearest the leaves' median input arrival less a wire's delay
+proc reparent_late_leaves {late reach} {
+    global clock_tree
+    sta::worst_slack_cmd max
+    set rows {}
+    dict for {inst sinks} [leaf_drivers] {
+        set input [arrival_at [$inst findITerm A] slow]
+        if {$input ne ""} { lappend rows [list $inst $input] }
+    }
+    set inputs [lsort -real [lmap row $rows { lindex $row 1 }]]
+    set median [lindex $inputs [expr {[llength $inputs] / 2}]]
+    set leaves [lmap inst [dict keys [leaf_drivers]] { $inst getName }]
+    set sources [lmap source [tree_sources] { if {[lindex $source 0] in $leaves} continue; set source }]
+    set moved 0
+    foreach row $rows {
+        lassign $row inst input
+        if {$input < $median + $late} continue
+        lassign [centre [list [$inst findITerm A]]] x y
+        set own [[[$inst findITerm A] getNet] getName]
+        set best ""
+        set best_error 1e9
+        foreach source $sources {
+            lassign $source name sx sy arrival
+            if {[[[[block] findInst $name] findITerm X] getNet] getName] eq $own} continue
+            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+            if {$distance > $reach} continue
+            set error [expr {abs($arrival + $clock_tree(stage_delay) * $distance / $reach - ($median - $clock_tree(stage_delay)))}]
+            if {$arrival + 0.05 < $input - $clock_tree(stage_delay) && $error < $best_error} {
+                set best $source
+                set best_error $error
+            }
+        }
+        if {$best eq ""} continue
+        set pin [$inst findITerm A]
+        $pin disconnect
+        $pin connect [[[[block] findInst [lindex $best 0]] findITerm X] getNet]
+        set sources [lsearch -all -inline -not -exact $sources $best]
+        incr moved
+    }
+    puts [format "late leaves: median input %.3f ns, %d moved to earlier tree buffers" $median $moved]
+    return $moved
+}

@@ -91,7 +91,10 @@ for {set added 0} {$added < 4} {incr added} {
 set leaf_stages 0
 for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
-    if {[balance_leaves 0.1 0.06] == 0} break
+    set changed [reparent_late_leaves 0.12 300]
+    estimate_parasitics -placement
+    incr changed [balance_leaves 0.1 0.06]
+    if {$changed == 0} break
 }
 estimate_parasitics -placement
 
