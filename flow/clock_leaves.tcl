@@ -421,7 +421,7 @@ proc reparent_late_leaves {late reach} {
         set best_error 1e9
         foreach source $sources {
             lassign $source name sx sy arrival
-            if {[[[[block] findInst $name] findITerm X] getNet] getName] eq $own} continue
+            if {[[[[[block] findInst $name] findITerm X] getNet] getName] eq $own} continue
             set distance [expr {abs($sx - $x) + abs($sy - $y)}]
             if {$distance > $reach} continue
             set error [expr {abs($arrival + $clock_tree(stage_delay) * $distance / $reach - ($median - $clock_tree(stage_delay)))}]
