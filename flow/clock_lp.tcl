@@ -98,24 +98,16 @@ for {set round 0} {$round < 3} {incr round} {
 }
 estimate_parasitics -placement
 
-# Channel, strip and control gate feeds first, since they load the tree and move the mean, then
-# the root delay, then the SRAM branch, aimed at 1.0's earliest pin at the slow corner (the typical
-# and fast corners then come about 0.05 ns late, inside the drop-in window)
+# Channel, strip and control gate feeds first, since they load the tree and move the mean. The
+# SRAM branch then aims its earliest pin 1.0's lead ahead of the latest register, and the root
+# delay, which moves every arrival below it alike, brings both to 1.0's insertion delay.
 set branches [dict merge [clock_branches] [posterior_branches] [gate_branches]]
 set feeds [lsearch -all -inline -not -glob [dict keys $branches] sram_clock_*]
 set stage_delays [dict map {name branch} $branches { expr {0.17} }]
 tune_branches $branches $feeds 6 0.05 {} {estimate_parasitics -placement} $stage_delays
-
-# Root delay once the feeds load the tree; it moves every arrival below it alike
-tune_root_delay cts {} {estimate_parasitics -placement}
-
-set sram_target [expr {[dict get $clock_tree(earliest_sram) cts slow]}]
-set sram_offset [expr {$sram_target - [register_mean]}]
-set branches [dict map {name branch} $branches {
-    if {[string match sram_clock_* $name]} { dict set branch offset $sram_offset }
-    set branch
-}]
+set branches [sram_aim $branches cts]
 tune_branches $branches [lsearch -all -inline -glob [dict keys $branches] sram_clock_*] 6 0.05 {} {estimate_parasitics -placement} $stage_delays
+tune_root_delay cts {} {estimate_parasitics -placement}
 detailed_placement
 
 # Fanout of every clock net

@@ -39,7 +39,7 @@ for {set round 0} {$round < 2} {incr round} {
 }
 
 # Feeds measured on the routes and rebuilt where they miss by more than a tenth of a nanosecond:
-# channels, strips and control gates first, then the root delay, then the SRAM branch
+# channels, strips and control gates first, then the SRAM branch, then the root delay
 proc retune_feeds {branches names} {
     set stage_delays {}
     set retune {}
@@ -63,14 +63,9 @@ proc retune_feeds {branches names} {
 set branches [dict merge [clock_branches] [posterior_branches] [gate_branches]]
 retune_feeds $branches [lsearch -all -inline -not -glob [dict keys $branches] sram_clock_*]
 
-tune_root_delay tuned begin_clock_edit end_clock_edit
-
-set sram_offset [expr {[dict get $clock_tree(earliest_sram) tuned slow] - [register_mean]}]
-set branches [dict map {name branch} $branches {
-    if {[string match sram_clock_* $name]} { dict set branch offset $sram_offset }
-    set branch
-}]
+set branches [sram_aim $branches tuned]
 retune_feeds $branches [lsearch -all -inline -glob [dict keys $branches] sram_clock_*]
+tune_root_delay tuned begin_clock_edit end_clock_edit
 
 report_clock_arrivals clock_tuned
 report_sink_groups clock_tuned
