@@ -105,8 +105,18 @@ proc gate_branches {} {
     return $branches
 }
 
+# A leaf fed by a clock gate, directly or through the gate's driver
+proc behind_gate {inst} {
+    set driver [driver_of [[$inst findITerm A] getNet]]
+    if {$driver eq ""} { return 0 }
+    set driver_inst [$driver getInst]
+    return [expr {[string match *lgcp* [[$driver_inst getMaster] getName]] || [string match gate_driver_* [$driver_inst getName]]}]
+}
+
 # Leaves whose registers arrive well before the rest get one more stage, and a leaf whose own stage
 # is slow takes the next size up. Arrivals are at the slow corner against the registers' median.
+# Leaves behind clock gates are left to the gated and free means: placement estimates put the lane
+# entries 0.2 ns early, the global routes 0.2 ns late once they had a stage more.
 proc balance_leaves {early slow_stage} {
     global clock_tree
     sta::worst_slack_cmd max
@@ -114,6 +124,7 @@ proc balance_leaves {early slow_stage} {
     set times {}
     set rows {}
     dict for {inst sinks} $leaves {
+        if {[behind_gate $inst]} continue
         set input [arrival_at [$inst findITerm A] slow]
         set sink_times [lmap iterm $sinks { arrival_at $iterm slow }]
         if {$input eq "" || "" in $sink_times} continue
