@@ -634,49 +634,66 @@ Clock tree
 ~~~~~~~~~~
 
 The tree is designed from the sink groups that the floorplan and the data
-flow make:
+flow make (``flow/clock_lp.tcl``, ``flow/clock_leaves.tcl``):
 
-===============================  =========  ==========================================
-sink group                       registers  clocking
-===============================  =========  ==========================================
-free registers                   about 4,200  TritonCTS clusters of at most 8 within
-                                            60 um, each under a buf_4 leaf, and an
-                                            H-tree of its own buffers above them
-lane entries                     4,096      512 gates, each driving its eight
-                                            registers with no buffer, clustered by
-                                            the tree builder as leaves
-control gates                    224        7 gates of 32 registers, each driving
-                                            four buf_4 leaves, fed by a feed of its
-                                            own that arrives a stage earlier
-message strips                   about 240  leaves of their own (buf_4, two levels),
-                                            fed at the strip's mouth
-posterior channels               about 210  leaves of their own, fed at the
-                                            channel's west mouth
-spare registers                  101        ordinary sinks of the free tree
-SRAM clock pins                  10         five pairs, each fed by its own feed
-                                            from the root chain or the tree
-hclk                             104        its own small tree, root split in two
-===============================  =========  ==========================================
+===================  =========  =================================================
+sink group           registers  clocking
+===================  =========  =================================================
+free registers       4,288      TritonCTS clusters of at most 8 within 60 um, each
+                                under a buf_4 leaf, below an H-tree of buf_16 at
+                                1.0's spacing of 100 um
+lane entries         4,096      512 gates, each driving one buf_4 leaf at its
+                                eight registers' centre and placed beside it; the
+                                gates are sinks of the tree like leaves
+control gates        224        7 gates of 32 registers, each driving a buf_8
+                                beside it and four buf_4 leaves below that, fed
+                                by a feed of its own
+message strips and   441        leaves of their own (buf_4, two levels), fed at
+posterior channels              the strip's or channel's mouth
+spare registers      101        ordinary sinks of the free tree
+SRAM clock pins      10         five pairs, each fed from an early tree buffer
+hclk                 104        its own small tree, root split in two
+===================  =========  =================================================
 
-No dummy loads are used, and there are no delay buffers inside the tree.
-Leaves are evened out after the tree is built, at the slow corner against the
-registers' median. A leaf whose registers arrive more than 0.1 ns early gets
-one more buf_4 stage, and a leaf whose own stage is 0.06 ns slower than the
-typical stage takes the next size up (buf_2 to buf_16). The posterior
-channels get leaves of their own because, with small leaves, the H-tree's
-long feeds into them arrived 0.2 ns after the rest at the fast corner.
+A lane entry's eight registers spread over about 200 um, because each bit
+sits with the lane logic that reads it, so the gate, the kit's only
+slgcp_1, cannot drive them itself. Driven directly, their clock pins would
+see 0.32 ns edges at the typical corner against the 150 ps limit. One buf_4
+a gate replaces 1.1's three buf_16. No dummy loads are used, and there are
+no balancing buffers inside the tree.
+
+The tree is evened out in four steps, at the clock stage on placement
+estimates and again on the global routes:
+
+1. Free leaves whose registers arrive more than 0.1 ns before the median get
+   one more buf_4 stage, a leaf whose own stage is 0.06 ns slower than the
+   typical stage takes the next size up (buf_2 to buf_16), and a leaf whose
+   input arrives late behind a long feed moves to an earlier tree buffer
+   within 300 um.
+2. On the global routes, the free registers' tree takes buf_16 stages at its
+   root until it meets the gated registers' mean within half a stage, as in
+   1.0. Placement estimates put the lane entries 0.2 ns early and the routes
+   put them late, so leaves behind gates are left to this step.
+3. The strips, channels and control gates are fed from the tree buffer whose
+   arrival, plus the feed, comes nearest the registers' mean.
+4. The SRAM branch aims its earliest pin 1.0's lead ahead of the latest
+   register, and then the root delay brings the latest register to 1.0's
+   insertion delay.
 
 The insertion delay that the chip's tree is balanced to is set at the root,
 ahead of every branch, where OCV's common-path credit covers it. The port
 drives a buf_16 where 1.1's port buffer sat, so the port sees the same wire
-and load, and a chain of buf_4 stages follows it. The number of stages is
-chosen so that the latest register arrives where 1.0's did at the same flow
-stage (same estimates, same port driver): 3.167 ns at the slow corner after
-the tree, 3.042 ns on the global routes, and 2.993 ns after extraction. The
-SRAM branch aims 0.05 ns after 1.0's earliest SRAM pin at each stage (1.621,
-1.535 and 1.507 ns). The Liberty's max_clock_tree_path is the latest sink's
-nominal arrival and its min_clock_tree_path the earliest's, so matching these
+and load, and a chain of buf_4 stages beside the tree's root follows it. The
+number of stages is chosen so that the latest register arrives where 1.0's
+did at the same flow stage (same estimates, same port driver): 3.167 ns at
+the slow corner after the tree and 3.042 ns on the global routes, before
+1.0's 2.993 ns after extraction. The SRAM branch aims at 1.0's earliest SRAM
+pin at each stage (1.621 and 1.535 ns, then 1.507 ns). The Liberty's
+max_clock_tree_path is the latest clock sink's nominal arrival and its
+min_clock_tree_path the earliest's (in 1.1 an SRAM pin), so matching these
 two figures at each corner is what keeps the views within 0.1 ns of 1.1's.
+Each stage writes them to ``cts_insertion.txt`` and ``tuned_insertion.txt``
+and the arrivals by sink group to ``*_sink_groups.txt``.
 
 The keeps are those of the block. Register skew stays within 0.6, 0.45 and
 0.3 ns at the slow, typical and fast corners (hclk 0.1 ns). The SRAM clock
@@ -687,24 +704,26 @@ electrical limits hold. Clock nets route on Metal2 to Metal5 like signals,
 and the global router takes the long feeds of the SRAM branch and the strips
 to Metal4 and Metal5. Trunks get no non-default rule, as in 1.0.
 
-Estimated savings, from a trial of this tree on 1.0's placement (4_cts stage,
+Estimated savings, from trial 7 of the tree on 1.0's placement (clock stage,
 placement parasitics, ``scripts/power_estimate.tcl`` with 1.1's workload
-activity, runs/clock-trials-1.2.rst):
+activity, runs/clock-trials-1.2.rst), which had no leaves under the lane
+gates yet (those cost about 0.2 mW at the gates' activity):
 
-=========================================  ==========  =========================
-change                                     saving mW   kept
-=========================================  ==========  =========================
-leaves buf_4 (sized by balancing)          15.5        clock pin edge, skew
-no dummy loads                             3.2         skew by leaf balancing
-lane gates drive their registers           0.7         slew at gate outputs
-no delay buffers in the tree               1.7         insertion delay at the root
-channels and SRAM branch on smaller feeds  about 0     SRAM lead, channel skew
-clock network                              37.8 to 19.5
-=========================================  ==========  =========================
+=========================================  ==========  ===========================
+change                                     saving mW   kept by
+=========================================  ==========  ===========================
+leaves buf_4, sized by balancing           15.5        leaf sizing, edge limit
+no dummy loads                             3.2         leaf balancing
+one buf_4 under each lane gate             0.7         gated and free means
+no balancing buffers in the tree           1.7         root delay, free tree root
+clock network                              37.8 to about 20
+=========================================  ==========  ===========================
 
 The branch buffers stay buf_16 (8.8 mW in the trial), because the H-tree's
 long wires set both the skew and the fast corner's share of the insertion
-delay, which must match 1.1's.
+delay, which must match 1.1's. Trials with smaller tree buffers or longer
+spacing were cheaper by 4 mW but put 0.55 of the slow corner's latency at the
+fast corner, against 1.0's 0.52, which no root chain can correct.
 
 Budget of the total
 ~~~~~~~~~~~~~~~~~~~
