@@ -174,7 +174,7 @@ if {[llength $sram_branch] == 0} { error "no clock nets driven by sram_clock_* c
 foreach inst $srams { gui::highlight_inst $inst 7 }
 legend 0 "#00a0a0" "clk tree ([highlight $core_tree 11] nets)"
 legend 1 yellow "SRAM branch, sram_clock_* ([highlight $sram_branch 1] nets)"
-legend 2 magenta "message channel leaves, channel_clock_* ([highlight $channel_leaves 3] nets)"
+legend 2 magenta "channel leaves, channel_clock_* ([highlight $channel_leaves 3] nets)"
 legend 3 pink "hclk tree ([highlight $host_tree 12] nets)"
 legend 4 red "other clock nets ([highlight $other_clocks 4] nets)"
 legend 5 "#6060ff" "SRAMs"

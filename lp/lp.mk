@@ -13,7 +13,7 @@ LP_MAKE = cd $(LP_RUN) && $(MAKE) --no-print-directory -f $(CURDIR)/Makefile VAR
 	RTL_DIR=$(CURDIR)/$(ECO_SRC)/rtl THREADS=$(THREADS)
 
 .PHONY: lp-spare-mix lp-run lp-synth lp-floorplan lp-place lp-cts lp-grt lp-route lp-eco lp-final lp-gds lp-views \
-	lp-signoff lp-frozen lp-spares lp-ci lp-power-sources lp-picture
+	lp-signoff lp-spares lp-ci lp-power-sources lp-pictures
 
 # Spare mix from 1.1's patch: fails when flow/spare_mix.tcl is not what the patch gives
 lp-spare-mix: $(ECO_FLOW)/patch.json
@@ -33,6 +33,12 @@ lp-synth lp-floorplan lp-place lp-cts lp-grt lp-route lp-eco lp-final lp-gds: ec
 # Hand-off views of 1.2, a session a corner; views/1.2 holds the committed copies
 lp-views: lp-gds
 	$(call write_views,$(LP_RUN))
+
+# Layout and clock tree pictures of 1.2 into doc/images
+lp-pictures: lp-gds
+	cd $(LP_RUN) && $(PICTURE) flow/pictures.tcl > build/flow/logs/pictures.log 2>&1 || { tail -20 build/flow/logs/pictures.log; exit 1; }
+	$(PALETTE) $(LP_FLOW)/reports/layout.png PNG8:doc/images/layout_1.2.png
+	$(PALETTE) $(LP_FLOW)/reports/clock_tree.png PNG8:doc/images/clock_tree_1.2.png
 
 # Own checks of the derivative's database
 LP_CHECKS := CHECK_ODB=$(LP_FLOW)/final.odb CHECK_GDS=$(LP_FLOW)/final.gds CHAIN_REPORT=$(LP_FLOW)/reports/scan_chains.txt \
