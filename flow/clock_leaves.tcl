@@ -408,60 +408,55 @@ proc report_sink_groups {stage} {
     puts [read [open $report_dir/${stage}_sink_groups.txt]]
 }
 
-# Leaves whose input arrives late, behind a long feed of the tree, move to an earlier tree buffer
-# within reach whose output comes nearest the leaves' median input arrival less a wire's delay
-proc reparent_late_leaves {late reach} {
+# Leaves whose input arrives late behind a long feed of the tree, in groups of neighbours, each
+# group under a buffer of its own that is then fed like a channel
+proc group_late_leaves {late reach} {
     global clock_tree
     sta::worst_slack_cmd max
     set rows {}
     dict for {inst sinks} [leaf_drivers] {
+        if {[behind_gate $inst] || [string match channel_clock_* [$inst getName]]} continue
         set input [arrival_at [$inst findITerm A] slow]
-        if {$input ne ""} { lappend rows [list $inst $input] }
+        if {$input ne ""} { lappend rows [list $inst $input {*}[centre [list [$inst findITerm A]]]] }
     }
     set inputs [lsort -real [lmap row $rows { lindex $row 1 }]]
     set median [lindex $inputs [expr {[llength $inputs] / 2}]]
-    set leaves [lmap inst [dict keys [leaf_drivers]] { $inst getName }]
-    set sources [lmap source [tree_sources] { if {[lindex $source 0] in $leaves} continue; set source }]
-    set moved 0
-    foreach row $rows {
-        lassign $row inst input
-        if {$input < $median + $late} continue
-        lassign [centre [list [$inst findITerm A]]] x y
-        set own [[[$inst findITerm A] getNet] getName]
-        set best ""
-        set best_error 1e9
-        foreach source $sources {
-            lassign $source name sx sy arrival
-            if {[[[[[block] findInst $name] findITerm X] getNet] getName] eq $own} continue
-            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-            if {$distance > $reach} continue
-            set error [expr {abs($arrival + $clock_tree(stage_delay) * $distance / $reach - ($median - $clock_tree(stage_delay)))}]
-            if {$arrival + 0.05 < $input - $clock_tree(stage_delay) && $error < $best_error} {
-                set best $source
-                set best_error $error
-            }
-        }
-        if {$best eq ""} continue
-        set pin [$inst findITerm A]
-        $pin disconnect
-        $pin connect [[[[block] findInst [lindex $best 0]] findITerm X] getNet]
-        set sources [lsearch -all -inline -not -exact $sources $best]
-        incr moved
+    set pending [lsort -real -index 2 [lmap row $rows { if {[lindex $row 1] < $median + $late} continue; set row }]]
+    set groups 0
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] first - x0 y0
+        set near [lsort -real -index 0 [lmap row $pending {
+            list [expr {abs([lindex $row 2] - $x0) + abs([lindex $row 3] - $y0)}] $row
+        }]]
+        set members [lmap item [lrange $near 0 [expr {$clock_tree(max_fanout) - 1}]] {
+            if {[lindex $item 0] > $reach} continue
+            lindex $item 1
+        }]
+        set pins [lmap row $members { [lindex $row 0] findITerm A }]
+        foreach pin $pins { $pin disconnect }
+        set net [add_clock_buffer late_leaf_group_$groups $clock_tree(branch_buffer) "" {*}[centre $pins]]
+        foreach pin $pins { $pin connect $net }
+        set pending [lmap row $pending { if {$row in $members} continue; set row }]
+        incr groups
     }
-    puts [format "late leaves: median input %.3f ns, %d moved to earlier tree buffers" $median $moved]
-    return $moved
+    puts [format "late leaves: median input %.3f ns, %d groups to be fed apart" $median $groups]
+    return $groups
 }
 
-# SRAM branches aimed at 1.0's lead of the earliest SRAM pin over the latest register at a stage,
-# as an offset from the registers' mean, which tune_branches takes
-proc sram_aim {branches stage} {
-    global clock_tree
-    set lead [expr {[dict get $clock_tree(latest_register) $stage slow] - [dict get $clock_tree(earliest_sram) $stage slow]}]
-    set latest [lindex [dict get [insertion_extremes] slow] 0]
-    set offset [expr {$latest - $lead - [register_mean]}]
-    puts [format "SRAM branch: %.3f ns ahead of the latest register, %.3f ns from the mean" $lead $offset]
-    return [dict map {name branch} $branches {
-        if {[string match sram_clock_* $name]} { dict set branch offset $offset }
-        set branch
-    }]
+# Branches of the late leaf groups, in the form tune_branches takes
+proc late_branches {} {
+    set branches {}
+    foreach inst [[block] getInsts] {
+        if {![string match late_leaf_group_* [$inst getName]]} continue
+        set sinks {}
+        foreach leaf [[[$inst findITerm X] getNet] getITerms] {
+            if {![$leaf isInputSignal]} continue
+            foreach iterm [[[[$leaf getInst] findITerm X] getNet] getITerms] {
+                if {[$iterm isInputSignal]} { lappend sinks $iterm }
+            }
+        }
+        set place [centre [list [$inst findITerm A]]]
+        dict set branches [$inst getName] [dict create loads [list [$inst findITerm A]] sinks $sinks driver $place mouth $place offset 0.0 inner 2]
+    }
+    return $branches
 }

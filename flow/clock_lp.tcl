@@ -91,17 +91,16 @@ for {set added 0} {$added < 4} {incr added} {
 set leaf_stages 0
 for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
-    set changed [reparent_late_leaves 0.12 300]
-    estimate_parasitics -placement
-    incr changed [balance_leaves 0.1 0.06]
-    if {$changed == 0} break
+    if {[balance_leaves 0.1 0.06] == 0} break
 }
+estimate_parasitics -placement
+group_late_leaves 0.12 250
 estimate_parasitics -placement
 
 # Channel, strip and control gate feeds first, since they load the tree and move the mean. The
 # SRAM branch then aims its earliest pin 1.0's lead ahead of the latest register, and the root
 # delay, which moves every arrival below it alike, brings both to 1.0's insertion delay.
-set branches [dict merge [clock_branches] [posterior_branches] [gate_branches]]
+set branches [dict merge [clock_branches] [posterior_branches] [gate_branches] [late_branches]]
 set feeds [lsearch -all -inline -not -glob [dict keys $branches] sram_clock_*]
 set stage_delays [dict map {name branch} $branches { expr {0.17} }]
 tune_branches $branches $feeds 6 0.05 {} {estimate_parasitics -placement} $stage_delays

@@ -30,10 +30,7 @@ proc end_clock_edit {} {
 set leaf_stages [llength [lsearch -all -glob [lmap inst [[block] getInsts] { $inst getName }] leaf_stage_*]]
 for {set round 0} {$round < 2} {incr round} {
     begin_clock_edit
-    set changed [reparent_late_leaves 0.12 300]
-    end_clock_edit
-    begin_clock_edit
-    incr changed [balance_leaves 0.1 0.06]
+    set changed [balance_leaves 0.1 0.06]
     end_clock_edit
     if {$changed == 0} break
 }
@@ -74,7 +71,7 @@ proc retune_feeds {branches names} {
     }
 }
 
-set branches [dict merge [clock_branches] [posterior_branches] [gate_branches]]
+set branches [dict merge [clock_branches] [posterior_branches] [gate_branches] [late_branches]]
 retune_feeds $branches [lsearch -all -inline -not -glob [dict keys $branches] sram_clock_*]
 
 set branches [sram_aim $branches tuned]
