@@ -443,7 +443,8 @@ proc group_late_leaves {late reach} {
     return $groups
 }
 
-# Branches of the late leaf groups, in the form tune_branches takes
+# Branches of the late leaf groups, in the form tune_branches takes. A branch's feed ends in a
+# driver named after it, so the name differs from the group buffer's.
 proc late_branches {} {
     set branches {}
     foreach inst [[block] getInsts] {
@@ -456,7 +457,8 @@ proc late_branches {} {
             }
         }
         set place [centre [list [$inst findITerm A]]]
-        dict set branches [$inst getName] [dict create loads [list [$inst findITerm A]] sinks $sinks driver $place mouth $place offset 0.0 inner 2]
+        regexp {(\d+)$} [$inst getName] -> index
+        dict set branches late_clock_$index [dict create loads [list [$inst findITerm A]] sinks $sinks driver $place mouth $place offset 0.0 inner 2]
     }
     return $branches
 }
