@@ -1,18 +1,27 @@
 # Workload power of a flow stage at the typical corner, grouped as sign-off groups it
 # (openroad -no_init -exit -threads 4 scripts/power_estimate.tcl; ESTIMATE_ODB, ESTIMATE_ACTIVITY,
-# ESTIMATE_PARASITICS: placement, global_routing or a SPEF file)
+# ESTIMATE_PARASITICS: placement, global_routing or a SPEF file; ESTIMATE_MODE=shift for scan shift)
 source flow/settings.tcl
 set database $::env(ESTIMATE_ODB)
-set activity_script $::env(ESTIMATE_ACTIVITY)
+set mode [expr {[info exists ::env(ESTIMATE_MODE)] ? $::env(ESTIMATE_MODE) : "func"}]
+if {$mode ni {func shift}} {
+    puts "FAIL ESTIMATE_MODE is func or shift, not $mode"
+    exit 1
+}
 set parasitics [expr {[info exists ::env(ESTIMATE_PARASITICS)] ? $::env(ESTIMATE_PARASITICS) : "placement"}]
-set sdc constraints/jaufen_ldpc.func.sdc
+set sdc constraints/jaufen_ldpc.$mode.sdc
 
 proc fail {message} {
     puts "FAIL $message"
     exit 1
 }
 
-foreach path [list $database $activity_script $sdc] {
+set inputs [list $database $sdc]
+if {$mode eq "func"} {
+    set activity_script $::env(ESTIMATE_ACTIVITY)
+    lappend inputs $activity_script
+}
+foreach path $inputs {
     if {![file exists $path]} { fail "missing $path" }
 }
 if {$parasitics ni {placement global_routing} && ![file exists $parasitics]} { fail "missing $parasitics" }
@@ -57,6 +66,21 @@ set ::clock_tree_built $tree_built
 source $sdc
 if {$tree_built} { set_propagated_clock [all_clocks] }
 set_cmd_units -time ns -capacitance pF -resistance kOhm
+
+# Shift mode: every clock runs at 25 MHz with every gate open, and random scan data moves each
+# register and the logic behind it half the cycles
+if {$mode eq "shift"} {
+    set_power_activity -global -activity 0.5 -duty 0.5
+    report_power
+    set groups [sta::design_power [sta::cmd_scene]]
+    puts [format "estimate database %s" $database]
+    puts [format "estimate mode shift, activity 0.5 a cycle on every net"]
+    foreach {name index} {power 3 internal_power 0 switching_power 1 leakage_power 2 sequential_power 7
+        combinational_power 11 clock_power 15 macro_power 19} {
+        puts [format "estimate %s_mw %.3f" $name [expr {[lindex $groups $index] * 1e3}]]
+    }
+    exit 0
+}
 
 # Workload activity
 # The activity names the pins of the netlist that sign-off simulated. Registers, clock gates, SRAMs,
