@@ -462,3 +462,17 @@ proc late_branches {} {
     }
     return $branches
 }
+
+# SRAM branches aimed at 1.0's lead of the earliest SRAM pin over the latest register at a stage,
+# as an offset from the registers' mean, which tune_branches takes
+proc sram_aim {branches stage} {
+    global clock_tree
+    set lead [expr {[dict get $clock_tree(latest_register) $stage slow] - [dict get $clock_tree(earliest_sram) $stage slow]}]
+    set latest [lindex [dict get [insertion_extremes] slow] 0]
+    set offset [expr {$latest - $lead - [register_mean]}]
+    puts [format "SRAM branch: %.3f ns ahead of the latest register, %.3f ns from the mean" $lead $offset]
+    return [dict map {name branch} $branches {
+        if {[string match sram_clock_* $name]} { dict set branch offset $offset }
+        set branch
+    }]
+}
