@@ -217,30 +217,39 @@ proc remove_root_delay {} {
     foreach iterm $loads { $iterm connect $port_net }
 }
 
-# Stages of root delay that bring the latest register to its slow-corner target: the port buffer
-# alone is measured first, since it drives the long wire to the tree's root better than the port
-# does, then a trial chain gives the delay of a stage
+# Stages of root delay that bring the latest register to its slow-corner target. A stage's delay
+# depends on what the chain's last buffer drives, so lengths are tried in turn, from the one a
+# trial of four stages suggests, until the error stops falling.
+proc root_delay_error {stages target edit_begin edit_end} {
+    uplevel #0 $edit_begin
+    if {[[block] findInst clock_root_delay_0] ne "NULL"} { remove_root_delay }
+    build_root_delay $stages
+    uplevel #0 $edit_end
+    set latest [lindex [dict get [insertion_extremes] slow] 0]
+    puts [format "root delay: %d stages, latest register %.3f ns, target %.3f" $stages $latest $target]
+    return [expr {$latest - $target}]
+}
+
 proc tune_root_delay {stage edit_begin edit_end} {
     global clock_tree
     set targets [dict get $clock_tree(latest_register) $stage]
     set target [dict get $targets slow]
-    set trial 4
-    set latest {}
-    foreach stages [list 0 $trial] {
-        uplevel #0 $edit_begin
-        if {[[block] findInst clock_root_delay_0] ne "NULL"} { remove_root_delay }
-        build_root_delay $stages
-        uplevel #0 $edit_end
-        lappend latest [lindex [dict get [insertion_extremes] slow] 0]
+    set bare [root_delay_error 0 $target $edit_begin $edit_end]
+    set trial [root_delay_error 4 $target $edit_begin $edit_end]
+    set per_stage [expr {($trial - $bare) / 4.0}]
+    set errors [dict create 0 $bare 4 $trial]
+    set stages [expr {max(0, round(-$bare / $per_stage))}]
+    for {set tries 0} {$tries < 4} {incr tries} {
+        if {![dict exists $errors $stages]} { dict set errors $stages [root_delay_error $stages $target $edit_begin $edit_end] }
+        set error [dict get $errors $stages]
+        set next [expr {$error > 0 ? $stages - 1 : $stages + 1}]
+        if {$next < 0} break
+        if {![dict exists $errors $next]} { dict set errors $next [root_delay_error $next $target $edit_begin $edit_end] }
+        if {abs([dict get $errors $next]) >= abs($error)} break
+        set stages $next
     }
-    lassign $latest bare loaded
-    set per_stage [expr {($loaded - $bare) / $trial}]
-    set stages [expr {max(0, round(($target - $bare) / $per_stage))}]
-    puts [format "root delay: latest register %.3f ns behind the port buffer, %.3f ns a stage, %d stages for %.3f ns" $bare $per_stage $stages $target]
-    uplevel #0 $edit_begin
-    remove_root_delay
-    build_root_delay $stages
-    uplevel #0 $edit_end
+    set best [lindex [lsort -real -index 1 [lmap {count error} $errors { list $count [expr {abs($error)}] }]] 0 0]
+    root_delay_error $best $target $edit_begin $edit_end
     dict for {corner pair} [insertion_extremes] {
         puts [format "root delay: %s latest register %.3f ns, target %.3f" $corner [lindex $pair 0] [dict get $targets $corner]]
     }
