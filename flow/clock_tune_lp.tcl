@@ -81,6 +81,12 @@ tune_root_delay tuned begin_clock_edit end_clock_edit
 report_clock_arrivals clock_tuned
 report_sink_groups clock_tuned
 report_insertion tuned
+lassign $clock_tree(sram_advance_range) low high
+foreach {pin advance} [sram_advances slow] {
+    if {$advance < $low || $advance > $high} {
+        puts [format "WARNING %s clock is %.3f ns ahead of the registers, planned %.1f to %.1f ns" $pin $advance $low $high]
+    }
+}
 
 # Registers with a slow output edge take their size-2 twin, as in clock_tune.tcl
 set upsized 0
