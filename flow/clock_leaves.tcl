@@ -190,10 +190,12 @@ proc build_root_delay {stages} {
     lassign [centre $loads] x1 y1
     foreach iterm $loads { $iterm disconnect }
     set net [add_clock_buffer clock_root_delay_0 $clock_tree(port_buffer) $port_net $x0 $y0]
-    # The chain sits beside the tree's root, a short wire a stage, so each stage adds the same
-    # delay and the port buffer alone drives the long wire
+    # The chain sits beside the tree's root, a short wire a stage, and the port buffer alone drives
+    # the long wire. Its last stage drives what the port buffer drove, the tree's roots and feeds,
+    # so it takes the port buffer's size: a buf_4 there added 0.4 ns where a stage adds 0.1 to 0.2.
     for {set index 1} {$index <= $stages} {incr index} {
-        set net [add_clock_buffer clock_root_delay_$index $clock_tree(delay_buffer) $net $x1 [expr {$y1 + 4 * $index}]]
+        set master [expr {$index == $stages ? $clock_tree(port_buffer) : $clock_tree(delay_buffer)}]
+        set net [add_clock_buffer clock_root_delay_$index $master $net $x1 [expr {$y1 + 4 * $index}]]
     }
     foreach iterm $loads { $iterm connect $net }
 }
