@@ -736,7 +736,7 @@ clock tree. The other changes are small and go either way:
 item                                                estimate mW
 ==================================================  ============
 101 spare registers clocked every cycle             +0.4 (registers) +0.2 (leaves)
-670 spare gates and 311 ties, inputs tied           0 (leakage only)
+670 spare gates and 314 ties, inputs tied           0 (leakage only)
 hold buffers, with the tree's new skew              -0.1 to +0.3
 sizing down cells with slack at every corner        -0.5 to -1.0 (not planned)
 ==================================================  ============
@@ -769,7 +769,7 @@ of 24 kinds (``flow/spare_mix.tcl``): for example 105 nand2_1, 103 o21ai_1,
 82 inv_1, 77 a22oi_1 and 77 nor2_1, and 101 scan registers.
 
 The spares are placed after global placement (``flow/spares.tcl``) in groups
-of 4 to 49, one group in each 200 um tile of the core that holds registers or
+of 4 to 48, one group in each 200 um tile of the core that holds registers or
 control logic, none in an SRAM keep-out, a channel or the notch. A tile's
 share grows with its registers and, twice as much, its control cells (the
 registers of the control, link, key loader and parity modules and the gates
