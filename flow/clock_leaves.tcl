@@ -49,6 +49,7 @@ proc wide_gates {} {
 }
 
 # A gate's registers in runs of at most max_fanout along x, each run under a leaf at its centre.
+# The new names leave out the backslashes and brackets of the gate's name, which a SPEF cannot read.
 # A gate with several leaves drives them through one buffer beside it, since its own output
 # spread over the leaves of 32 registers gave a 1.2 ns edge at the slow corner.
 proc build_gate_leaves {gate} {
@@ -61,7 +62,7 @@ proc build_gate_leaves {gate} {
     set keyed [lmap iterm $sinks { list [lindex [centre [list $iterm]] 0] $iterm }]
     set ordered [lmap item [lsort -real -index 0 $keyed] { lindex $item 1 }]
     set groups [expr {int(ceil([llength $ordered] / double($clock_tree(max_fanout))))}]
-    set base [string map {. _ [ _ ] _} [$gate getName]]
+    set base [string map {\\ {} . _ [ _ ] _} [$gate getName]]
     set leaf_input $net
     if {$groups > 1} {
         foreach iterm $sinks { $iterm disconnect }
@@ -99,7 +100,7 @@ proc gate_branches {} {
             set nets $next
         }
         set place [centre [list $pin]]
-        set name gate_clock_[string map {. _ [ _ ] _} [$gate getName]]
+        set name gate_clock_[string map {\\ {} . _ [ _ ] _} [$gate getName]]
         dict set branches $name [dict create loads [list $pin] sinks $sinks driver $place mouth $place offset 0.0 inner 3]
     }
     return $branches

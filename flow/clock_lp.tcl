@@ -49,7 +49,7 @@ foreach gate $gates {
         lappend wide [$gate getName]
         continue
     }
-    set leaf [[block] findInst gate_leaf_[string map {. _ [ _ ] _} [$gate getName]]_0]
+    set leaf [[block] findInst gate_leaf_[string map {\\ {} . _ [ _ ] _} [$gate getName]]_0]
     lassign [$leaf getLocation] x y
     $gate setLocation [expr {$x + [[$leaf getMaster] getWidth]}] $y
 }

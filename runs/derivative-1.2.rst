@@ -1,0 +1,79 @@
+Development runs of release 1.2
+===============================
+
+The derivative's first full runs were made in clean clones of main with
+their own build folders, at six and then seven threads, beside the baseline
+run and the rebuild of 1.0 and 1.1. They are development runs, not the
+release run, and their figures say so where they are quoted.
+
+First run
+---------
+
+The first run (commits 3bee6bb to 514906e, build folder ``lp12dev``) took
+1.1's patched RTL through synthesis (38,076 logic cells, 38,066 in the
+floorplan's count), the frozen outline (utilization 0.5201, inside 51% to
+53%) and placement with the 771 spares (setup +0.183 ns with ideal clocks).
+Its clock stage was run four times as faults showed:
+
+* ``[ERROR DPL-0036] Detailed placement failed`` on 524 cells: the gate
+  leaves were legalized after the message column's hard blockage was made,
+  so every cell in the column's channels was refused a place. The leaves are
+  now built before the blockage.
+* ``invalid command name "posterior_strip_sinks"``: an edit of the root delay
+  procedure had dropped five procedures (design review LP-5).
+* The SRAM lead check at the clock stage stopped on ``u_message_hi_0``, 0.964
+  ns ahead of the registers, since the mean moved as the channel feeds
+  loaded the tree after the SRAM branch was tuned. Feeds are now tuned in the
+  order channels and gates, SRAM branch, root delay.
+
+On the global routes the run showed two faults of the tree's balancing that
+the placement estimates hid. Placement estimates put the lane entries 0.22
+ns before the free registers, so the leaf balancing gave 540 gate leaves a
+stage more; on the routes those registers came 0.22 ns after them
+(``clock_tuned_sink_groups.txt``: free 2.505 ns, lane gated 2.723 ns at
+slow). Leaves behind gates are now left to the gated and free means, which
+the tuning stage meets by delaying the free tree's root, as 1.0 does. Its
+SRAM branch ended 0.13 ns early against 1.0 at slow (1.405 against 1.535
+ns), outside what the drop-in window would allow after extraction. The run
+was stopped in detailed routing.
+
+Second run
+----------
+
+The second run (commit 52512e6, build folder ``lp12b``) took the first run's
+synthesis, floorplan and placement (the same inputs) and built the tree
+anew. Four leaf groups east of the message column, whose inputs came 0.4 ns
+late from a long feed of the H-tree, were fed apart like the channels. The
+root delay was first a buf_4 chain; a single buf_4 behind the port buffer
+added 0.4 ns, because it drove all the tree's roots, so the chain's last
+stage now takes the port buffer's size and lengths are tried in turn.
+
+=====================================  ============  ============  ============  ========
+stage (flow report)                    latest reg.   earliest      clk spread    setup /
+                                       slow / fast   SRAM slow /   slow / fast   hold WNS
+                                       (ns)          fast (ns)     (ns)          (ns)
+=====================================  ============  ============  ============  ========
+1.0 clock stage (baseline run)         3.167 /       1.621 /       0.420 /       -0.115 /
+                                       1.636         0.799         0.375         +0.032
+1.2 clock stage                        2.994 /       1.272 /       0.567 /       +0.005 /
+                                       1.451         0.661         0.331         +0.031
+1.0 clock tuning on the routes         3.042 /       1.535 /       0.416 /
+                                       1.401         0.663         0.257
+1.2 clock tuning on the routes         3.029 /       1.487 /       0.631 /       +0.029 /
+                                       1.349         0.645         0.320         +0.031
+=====================================  ============  ============  ============  ========
+
+On the routes the insertion delays came within 0.013 and 0.052 ns of 1.0's
+(latest register) and 0.048 and 0.018 ns (earliest SRAM pin), with the root
+chain at one stage. The register spread at slow, 0.631 ns, is over the 0.6
+ns limit at this stage. Its latest registers are in the channels (channel
+mean 2.756 ns against 2.616 ns for the free registers), whose feed to
+``posterior1`` changed source in each of the three rounds (2.379, 2.655 and
+2.377 ns against a target of 2.552 ns). Hold repair took 120 buffers where
+1.0 took 214 by global route, and the cell area at global route was 1,034,827
+um2. Detailed routing ended with no violation and no antenna in 1,410 s.
+
+The floorplan's utilization band was seen to stop a run once. With the band
+in a scratch copy of ``flow/outline.tcl`` set to 53% to 55%, 1.0's netlist
+stopped with ``utilization 0.5189 on the frozen outline is outside 0.53 to
+0.55``.
