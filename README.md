@@ -8,6 +8,8 @@ hands the corrected key to privacy amplification. It is one flat block,
 `jaufen_ldpc`, in IHP SG13G2 at 115 MHz, with 32 check-node lanes and ten
 SRAM macros on an L-shaped outline. Release 1.1 adds two read-only registers,
 `REVEAL_ROUNDS` and `PASSED`, built as an ECO on the routed database of 1.0.
+Release 1.2 is a low-power drop-in derivative of 1.1, on 1.0's outline and
+pins, with a new clock tree and spare cells for metal-only changes.
 
 <img src="doc/images/layout.png" alt="Routed jaufen_ldpc" width="560">
 
@@ -156,9 +158,6 @@ To build either release from a clean checkout:
 Nothing is open in sign-off for either release, and the pending list (tb/pending) is empty.
 Still open, outside it:
 
-* 1.0's drive step (flow/eco_drive.tcl) stops on a fanout that is one over
-  its limit, whose slack OpenSTA leaves blank. No 1.0 round met one, and
-  1.0's scripts stay as released; the ECO's copy is mended by eco/flow.patch.
 * The ECO's register comparison selects the changed registers by simulation
   (4,096 patterns); the proof of the result is sign-off's equivalence check.
 
@@ -218,7 +217,11 @@ the RTL, runs `signoff run ... --only lock,design,bench,coverage,mutants`,
 takes the flow through synthesis, scan stitching and placement, where it runs
 `signoff run ... --early` and the floorplan check, and then applies the 1.1
 patches and runs the four-state simulation of the patched RTL and the ECO
-configuration's `--only lock,design,bench`.
+configuration's `--only lock,design,bench`. Last it shows the drop-in check
+failing on a damaged copy of the 1.1 views (`make drop-in-bad`), and takes
+the derivative through synthesis and its floorplan on the frozen outline,
+where the utilization band is checked, and its configuration's `--only
+lock,design` (`make lp-ci`).
 
 | target | does |
 |---|---|
@@ -231,6 +234,8 @@ configuration's `--only lock,design,bench`.
 | `make bench`, `make mutants` | `signoff run ... --only` the bench, coverage and mutants |
 | `make eco-source`, `eco-synth`, `eco-patch`, `eco-layout`, `eco-gds`, `eco-views` | release 1.1: the patched sources, their synthesis, the netlist difference, the ECO's database, GDS and views, in build/eco |
 | `make eco-signoff`, `eco-bench`, `eco-four-state`, `eco-frozen`, `eco-picture` | release 1.1: the whole sign-off and own checks, the bench, the RTL reset simulation, the [frozen] table's check, the picture |
+| `make lp-synth`, `lp-floorplan`, `lp-place`, `lp-cts`, `lp-grt`, `lp-route`, `lp-eco`, `lp-final`, `lp-gds`, `lp-views` | release 1.2: 1.1's sources through the flow with `VARIANT=lp`, in build/lp/run |
+| `make lp-signoff`, `drop-in`, `lp-spares`, `lp-power-sources`, `lp-pictures`, `lp-spare-mix` | release 1.2: views, the drop-in check against views/1.1, the whole sign-off and own checks; the spare check; feed points; pictures; the spare mix against 1.1's patch |
 | `make model`, `make lane-bench`, `make four-state` | model data, lane bench, RTL reset simulation |
 
 ## Repository
@@ -238,7 +243,7 @@ configuration's `--only lock,design,bench`.
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module a file |
-| tb/ | top-level testbench, lane bench, four-state bench |
+| tb/ | top-level testbench, lane bench, four-state bench, and tb/pending, the list of open sign-off items |
 | model/ | bit-exact reference model and case generator |
 | tests/cases/ | expected data written by model/generate_cases.py |
 | tests/faults/ | patches that plant the review's faults |
@@ -246,7 +251,8 @@ configuration's `--only lock,design,bench`.
 | flow/ | Tcl flow by stage, driven by the Makefile |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, faults, IR feed points and the locked limits |
-| views/ | hand-off LEF and Liberty of 1.0, and of 1.1 in views/1.1, written by flow/views.tcl |
-| eco/ | release 1.1: source and flow patches, the netlist difference and the patch stage |
+| views/ | hand-off LEF and Liberty of 1.0, of 1.1 in views/1.1 and the Liberty of 1.2 in views/1.2 (its LEF is 1.0's), written by flow/views.tcl |
+| eco/ | release 1.1: source patches, the netlist difference and the patch stage; the spare mix generator of 1.2 |
+| lp/ | release 1.2: the make rules of the derivative's run folder and sign-off |
 | doc/ | specification, interface, design review, test plan, integration notes |
 | runs/ | run table and records |
