@@ -429,3 +429,68 @@ standard-cell area without the macros.
      -
      - 0
      - 1,128,012
+   * - :doc:`baseline-1.2`
+     - clean clone of 49657da
+     - 1.0 and 1.1 to GDS (DEFs equal to the 1.1 release run's), 1.1's power check alone
+     - +0.439
+     - 0.000
+     - +0.052
+     - 0.41
+     -
+     -
+     - 228
+     -
+     - 0
+     - 1,128,012
+   * - rebuild of 1.0 and 1.1 with the derivative's flow changes (below)
+     - clean clone of f32d722
+     - 1.0 and 1.1 to GDS; both final DEFs byte-identical to the baseline run's
+     - +0.439
+     - 0.000
+     - +0.052
+     - 0.41
+     -
+     -
+     - 228
+     -
+     - 0
+     - 1,128,012
+   * - :doc:`clock-trials-1.2`, trials 1 to 7
+     - scratch copies of the clock stage on 1.0's placement
+     - clock tree stage, before repair
+     -
+     -
+     -
+     - 0.52 to 0.86
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`derivative-1.2`, first run
+     - clean clones of 3bee6bb to 514906e
+     - global route; stopped in detailed routing
+     - +0.041
+     - 0.000
+     - +0.033
+     - 0.53
+     -
+     -
+     - 152
+     - 0
+     -
+     - 1,047,177
+   * - :doc:`derivative-1.2`, second run
+     - clean clone of 52512e6
+     - detailed route, then the ECO rounds, GDS and a whole sign-off run (record)
+     - +0.029 (global route)
+     - 0.000
+     - +0.031
+     - 0.63 (global route)
+     -
+     -
+     - 120
+     - 0
+     - 0
+     - 1,034,881
