@@ -442,7 +442,7 @@ standard-cell area without the macros.
      -
      - 0
      - 1,128,012
-   * - rebuild of 1.0 and 1.1 with the derivative's flow changes (below)
+   * - :doc:`baseline-1.2`, rebuild with the derivative's flow changes
      - clean clone of f32d722
      - 1.0 and 1.1 to GDS; both final DEFs byte-identical to the baseline run's
      - +0.439

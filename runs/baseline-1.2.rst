@@ -84,3 +84,24 @@ its 37.769 mW, the same figures as on the release run's database
 the clock arrivals of a whole sign-off run, which a run of the power check
 alone does not hold. The reference tree's cost (10.5 mW) is therefore the one
 computed on the release run of 1.1.
+
+Rebuild with the derivative's flow changes
+------------------------------------------
+
+The derivative changed flow files that 1.0 and 1.1 also run: every
+configuration's floorplan now reads the frozen outline of
+``flow/outline.tcl``, the drive step reads a fanout line with a blank slack
+in ``flow/eco_drive.tcl`` itself (``eco/flow.patch`` is gone), settings.tcl
+reads the derivative's settings only under ``VARIANT=lp``, and the
+Makefile's stage lists take the variant's scripts. ``make eco-gds`` on a
+clean clone of f32d722, with an empty build folder and eight threads, from
+10:23 to 11:44 UTC, rebuilt both releases. Every database of 1.0 from
+placement to the final one (``3_place``, ``4_cts``, ``5_clock``, ``5_grt``,
+``6_route``, ``6_eco1``, ``6_eco``) is byte-identical to the baseline run's,
+and so are both final DEFs::
+
+    c39e9a6864588d9b37c01989220d89b301838c90aaec6e34e12a35985add6834  build/flow/final.def
+    1b2cb6137404a5905004e07e02275547d4bb8e7e4238641da2f7af9fe9a1365f  build/eco/run/build/flow/final.def
+
+The commits after f32d722 change only the derivative's own clock scripts,
+settings and records, and none of the files in 1.0's or 1.1's stage lists.
