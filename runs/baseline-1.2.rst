@@ -95,7 +95,7 @@ in ``flow/eco_drive.tcl`` itself (``eco/flow.patch`` is gone), settings.tcl
 reads the derivative's settings only under ``VARIANT=lp``, and the
 Makefile's stage lists take the variant's scripts. ``make eco-gds`` on a
 clean clone of f32d722, with an empty build folder and eight threads, from
-10:23 to 11:44 UTC, rebuilt both releases. Every database of 1.0 from
+10:13 to 11:44 UTC, rebuilt both releases. Every database of 1.0 from
 placement to the final one (``3_place``, ``4_cts``, ``5_clock``, ``5_grt``,
 ``6_route``, ``6_eco1``, ``6_eco``) is byte-identical to the baseline run's,
 and so are both final DEFs::
