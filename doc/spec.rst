@@ -777,7 +777,7 @@ one net from them), so the groups are densest in the south-west control area.
 Every gate input is tied low, ties are shared within a group at most eight to
 a tie cell, outputs stay open, and gates, ties and tie nets are dont_touch.
 Names say what each spare is: ``spare_g12_nand2_1_0``, ``spare_g12_reg_0``,
-``spare_g12_low_0``. Before a metal-only fix reconnects a spare gate,
+``spare_g12_tielo_0``. Before a metal-only fix reconnects a spare gate,
 dont_touch must be lifted from it, its tie and the tie net.
 
 Spare registers are ordinary sinks of ungated clk leaves, with D tied low,
