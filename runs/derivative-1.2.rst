@@ -77,3 +77,34 @@ The floorplan's utilization band was seen to stop a run once. With the band
 in a scratch copy of ``flow/outline.tcl`` set to 53% to 55%, 1.0's netlist
 stopped with ``utilization 0.5189 on the frozen outline is outside 0.53 to
 0.55``.
+
+The first ECO round then stopped on its own extraction::
+
+    [ERROR STA-1670] build/flow/6_route.slow.spef line 195, syntax error
+
+The line named ``gate_leaf_g_lane\_28\__lane_unit_...``: the clock stage had
+named the gates' leaves, drivers and feeds after the gates with the
+backslashes of their bracketed names, which the SPEF writer passes on and
+its reader refuses. The flow now leaves the backslashes out (6185642). For
+this build, a scratch script (not part of the flow) renamed the 1,024 cells
+and nets on the routed database, and the block's stage rules ran the ECO
+rounds, the final stage and the GDS from it, with ``make -o`` on the earlier
+stages, whose scripts had changed since. The routed database is otherwise
+the one the run made.
+
+=====================================  ==============  ==============
+after extraction (flow report)         1.0             1.2
+=====================================  ==============  ==============
+setup WNS, both corners                +0.644 ns       +0.314 ns
+hold WNS, both corners                 +0.052 ns       +0.049 ns
+latest register, slow / fast           2.993 / 1.284   2.991 / 1.286
+earliest SRAM pin, slow / fast         1.507 / 0.667   1.569 / 0.689
+clk register spread, slow / fast       0.408 / 0.151   0.541 / 0.246
+SRAM lead at slow                      1.14 to 1.28    1.017 to 1.113
+cells, cell area (um2)                 58,052,         57,597,
+                                       1,121,163       1,036,590
+hold buffers                           228             192
+=====================================  ==============  ==============
+
+The two ECO rounds took 760 and 83 s and left setup +0.241 and +0.314 ns,
+hold +0.013 and +0.049 ns.

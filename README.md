@@ -153,6 +153,35 @@ To build either release from a clean checkout:
     make eco-signoff RECORD=1 # 1.1: 1.0's flow, the ECO, its views, sign-off, own checks
     make                      # the 1.1 database and GDS only
 
+## Release 1.2
+
+Release 1.2 is a new implementation of 1.1's function for lower power, meant
+to drop in where 1.1 sat: 1.0's outline, pins, pin order, abstract and power
+grid, 1.0's port budgets, 1.1's clock insertion delays, and 771 spare cells
+for metal-only changes (specification, *Low-power derivative*). Its RTL is
+1.1's patched RTL. It goes through the block's flow again with `VARIANT=lp`,
+which selects flow/settings_lp.tcl, the spares and the derivative's clock
+tree: small leaves, a leaf under each clock gate, no dummy loads or balancing
+buffers, and 1.1's insertion delay made at the root. Every configuration's
+floorplan now reads the frozen outline in flow/outline.tcl. The
+specification, its design review (doc/design_review.rst, *Release 1.2*) and
+the records in runs/ (baseline-1.2, clock-trials-1.2, derivative-1.2) give the
+design and how it was reached.
+
+<img src="doc/images/layout_1.2.png" alt="Routed 1.2 development build" width="360"> <img src="doc/images/clock_tree_1.2.png" alt="Clock tree of the 1.2 development build" width="360">
+
+*The 1.2 development build (second run of runs/derivative-1.2.rst), drawn by
+flow/pictures.tcl: layout, and clock tree with the SRAM branch in yellow and
+the channel leaves in magenta.*
+
+**1.2 is not signed off.** No release run of 1.2 has been made. The figures
+below come from its development build, a clean clone of 52512e6 whose routed
+database was taken through the ECO rounds after a one-off renaming of 1,024
+clock cells and nets (runs/derivative-1.2.rst), and from the whole sign-off
+run on it. The 1.1 column is the release run of 1.1.
+
+LP_TABLE
+
 ## Open items
 
 Nothing is open in sign-off for either release, and the pending list (tb/pending) is empty.
