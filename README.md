@@ -17,7 +17,15 @@ pins, with a new clock tree and spare cells for metal-only changes.
 
 ## Status
 
-Releases 1.0 and 1.1 are **signed off**. The release run of 1.1
+Releases 1.0 and 1.1 are **signed off**. Release 1.2, the low-power
+derivative, is built and has had a whole sign-off run on a development build
+(31 checks passed, every goal met, 96.9 mW against 113.5 mW), but it is **not
+signed off**: its release run has not been made, and its clock port's pin
+capacitance misses the drop-in limit (below, *Release 1.2*). A rebuild of 1.0
+and 1.1 with the flow as changed for 1.2 gave final DEFs byte-identical to
+their release builds (runs/baseline-1.2.rst).
+
+The release run of 1.1
 (runs/release-1.1.rst, doc/release-1.1.rst) started from a clean clone of
 e2c22af with an empty build folder. It rebuilt and signed off 1.0 with every
 figure of 1.0's own release run, then built the ECO and signed off 1.1
@@ -38,10 +46,11 @@ A first release attempt at a6eb640 failed in seven checks because that
 step's new cells had names beginning with a digit, which are no Verilog
 identifiers; eacf5a7 renames them.
 
-CI (`.ci/run`, which calls `make ci`, with the 1.1 bench and the four-state
-run of the patched RTL) passed with an empty HOME on a clean clone of
-f8b4ee7 in 33 minutes. Commits after e2c22af, on which the release run of 1.1
-was made, change only documents and run records.
+CI (`.ci/run`, which calls `make ci`, now with the derivative's floorplan and
+configuration and the drop-in check's bad-input test) passed with an empty
+HOME on a clean clone of 3c73683 in 31 minutes. The commits after it change
+the derivative's clock scripts, its views, documents and run records, none of
+which CI runs.
 
 RTL freeze: **declared at commit 412e6f3**. Later RTL changes need a reason
 from a report, a review or a failing test, named in the commit. None was
@@ -151,6 +160,7 @@ To build either release from a clean checkout:
 
     make signoff RECORD=1     # 1.0: flow to GDS, views, sign-off, own checks
     make eco-signoff RECORD=1 # 1.1: 1.0's flow, the ECO, its views, sign-off, own checks
+    make lp-signoff RECORD=1  # 1.2: 1.0 for the frozen table, the derivative to GDS, views, drop-in, sign-off, own checks
     make                      # the 1.1 database and GDS only
 
 ## Release 1.2
@@ -180,12 +190,65 @@ database was taken through the ECO rounds after a one-off renaming of 1,024
 clock cells and nets (runs/derivative-1.2.rst), and from the whole sign-off
 run on it. The 1.1 column is the release run of 1.1.
 
-LP_TABLE
+| target | limit | 1.1 (release run) | 1.2 (development build) |
+|---|---|---|---|
+| power on the workload, typical, func | 102 mW (1.2) | 113.5 mW | 96.9 mW |
+| clock network power | 28 mW (1.2) | 37.8 mW | 20.8 mW |
+| registers / other logic / SRAMs | none | 33.5 / 12.2 / 30.0 mW | 33.8 / 12.2 / 30.0 mW |
+| scan shift power, 25 MHz (own estimate) | none | 61.1 mW | 51.0 mW |
+| cycles a position, workload | 24,211 (1.2) | 24,211 | 24,211 |
+| setup / hold slack, every mode and corner | >= 0 | +0.439 / +0.052 ns | +0.315 / +0.039 ns |
+| clk register skew, slow (sign-off) | 0.6 ns | 0.408 ns | 0.541 ns |
+| SRAM clock lead at slow | 1.0 to 1.5 ns | 1.14 to 1.28 ns | 1.02 to 1.11 ns (flow report) |
+| clock pin edge, typical | 150 ps | 94.6 ps | 131.4 ps |
+| worst slew / load, slow | Liberty and 1.2 ns | 0.556 of 0.595 ns / 60.8 of 64 fF | 1.154 of 1.2 ns / 60.7 of 64 fF |
+| clk insertion delay, slow / typ / fast (Liberty) | within 0.1 ns of 1.1 | 1.325-2.809 / 0.875-1.777 / 0.614-1.232 | 1.355-2.777 / 0.890-1.773 / 0.630-1.227 |
+| clk pin capacitance, slow | within 10% of 1.1 | 91.3 fF | 118.4 fF (+30%, open) |
+| static IR drop, VDD / VSS | 3% | 0.160% / 0.107% | 0.143% / 0.093% |
+| placed cells, cell area | none | 58,428, 1,128,012 um2 | 57,597, 1,036,590 um2 |
+| utilization (sign-off, cells and SRAMs over the core) | none | 42.8% | 41.2% |
+| spare cells | about 2% | none | 771: 670 gates of 23 kinds, 101 registers, 64 groups |
+| scan chains on clk / hclk | 15 within one register / 1 | 657 and 599 or 600 / 104 | 15 x 610 / 104 |
+| outline, pins, LEF abstract | 1.0's | 1.0's | 1.0's (LEF byte-identical) |
+
+The whole sign-off run of the development build (`signoff run
+signoff/jaufen_ldpc_lp.toml`, 12:14 to 13:22 UTC) ended **SIGNOFF FAIL
+jaufen_ldpc_lp: 31 passed; failed: frozen, record; not applicable: levels**.
+Both failures are errors of how that run was set up, not of the design:
+`frozen` found no 1.0 database at build/flow/final.odb in that clone, and a
+run of `--only frozen` with it in place then passed 4 of 4 (ports, pins, pin
+order, outline); `record` wants a row for jaufen_ldpc_lp in runs/signoff.csv,
+which the release run's `make lp-signoff RECORD=1` writes. Every goal passed,
+power 96.9 mW and clock power 20.8 mW among them. The own checks are in
+runs/derivative-1.2.rst; the drop-in check fails on the clk pin capacitance
+alone, which stands in tb/pending.
 
 ## Open items
 
-Nothing is open in sign-off for either release, and the pending list (tb/pending) is empty.
-Still open, outside it:
+Release 1.2:
+
+* 1.2 is not signed off: its release run (clean checkout, empty build folder,
+  1.0 and 1.1 rebuilt and compared with runs/baseline-1.2.rst's sha256, then
+  `make lp-signoff RECORD=1`, then `--release` if tb/pending holds no row of
+  jaufen_ldpc_lp) has not been made.
+* The clk port's pin capacitance is 118.4 fF against 1.1's 91.3 fF (tb/pending).
+  The port net has 1.1's route and length, but runs on Metal5 beside the
+  root delay chain's own net, which adds 31 fF of coupling. The chain must
+  start away from the port net, or the port net be kept off its track.
+* Three tree buffers that the channel and late-leaf feeds emptied are left
+  driving nothing (0.05 mW); the clock stage should remove them.
+* The register skew at slow is 0.541 ns of the 0.6 ns limit, against 0.408 ns
+  in 1.1; the latest registers sit in the channels, whose feed to the second
+  posterior channel changed source in every tuning round. The SRAM lead is
+  1.02 to 1.11 ns, close to its 1.0 ns floor, and the worst data slew at slow
+  is 1.154 of the SDC's 1.2 ns.
+* The port registers' clocks sit -0.14 to +0.17 ns apart from 1.1's against
+  the latest register, so a chip that times its links against 1.1's Liberty
+  arcs rather than the budgets must time them again with views/1.2.
+* The development build took a one-off renaming of 1,024 clock cells and nets
+  on its routed database; the flow no longer makes such names.
+
+Nothing is open in sign-off for 1.0 or 1.1. Still open, outside it:
 
 * The ECO's register comparison selects the changed registers by simulation
   (4,096 patterns); the proof of the result is sign-off's equivalence check.
