@@ -730,7 +730,8 @@ Budget of the total
 
 The clock network at about 20 mW leaves 113.5 - 37.8 + 20 = 95.7 mW, under
 the 102 mW goal with about 6 mW to spare, so the total goal rests on the
-clock tree. The other changes are small and go either way:
+clock tree. The development build's sign-off measured 20.8 mW in the clock
+network and 96.9 mW in all (runs/derivative-1.2.rst). The other changes are small and go either way:
 
 ==================================================  ============
 item                                                estimate mW

@@ -482,15 +482,15 @@ standard-cell area without the macros.
      -
      - 1,047,177
    * - :doc:`derivative-1.2`, second run
-     - clean clone of 52512e6
-     - detailed route, then the ECO rounds, GDS and a whole sign-off run (record)
-     - +0.029 (global route)
+     - clean clone of 52512e6, renamed once after routing
+     - GDS, views, whole sign-off run: 31 passed, frozen and record failed as set up
+     - +0.315
      - 0.000
-     - +0.031
-     - 0.63 (global route)
-     -
-     -
-     - 120
+     - +0.039
+     - 0.54
+     - 0
+     - 0 / 0
+     - 192
      - 0
      - 0
-     - 1,034,881
+     - 1,036,590
