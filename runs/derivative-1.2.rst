@@ -108,3 +108,80 @@ hold buffers                           228             192
 
 The two ECO rounds took 760 and 83 s and left setup +0.241 and +0.314 ns,
 hold +0.013 and +0.049 ns.
+
+Sign-off of the second run
+--------------------------
+
+The views were written from the final database one corner to a session, as
+``make lp-views`` does, and the three Liberty files copied into ``views/1.2``.
+The development build's LEF abstract is byte-identical to 1.0's
+``views/jaufen_ldpc.lef``. ``scripts/check_drop_in.py views/1.1 views/1.2``
+then failed on three items of 30::
+
+    slow clk capacitance:   base 0.0913 pF  new 0.1184 pF  difference +29.7%  FAIL
+    typ clk capacitance:    base 0.0844 pF  new 0.1085 pF  difference +28.6%  FAIL
+    fast clk capacitance:   base 0.0776 pF  new 0.0989 pF  difference +27.4%  FAIL
+
+Every insertion delay passed, the largest difference being +0.030 ns (slow,
+clk min_clock_tree_path, rise). The port net has 1.1's route, Metal3 to
+Metal4 to a 416 um run on Metal5 to the port buffer in 1.1's place, and the
+same global-route estimate (64.9 fF against 64.0 fF at slow). In the
+extracted SPEF it carries 91.2 fF against 67.0 fF: 30.9 fF of it is coupling
+to ``clock_root_delay_1_net``, the root chain's first net, which runs back
+west on the same Metal5 track to the chain beside the tree's root, and 25.9
+fF to one signal net.
+
+``signoff run signoff/jaufen_ldpc_lp.toml --out build/signoff/lp_full -j 10``
+ran from 12:14 to 13:22 UTC::
+
+    SIGNOFF FAIL jaufen_ldpc_lp (not signed off): 31 passed; failed: frozen, record; not applicable: levels
+    error run: frozen.start: there is no file build/flow/final.odb
+    error run: runs/signoff.csv has no row for jaufen_ldpc_lp: run once with --record, and commit it
+
+The clone held no 1.0 build. With the rebuild's 1.0 final database linked at
+``build/flow/final.odb``, ``--only frozen --out build/signoff/lp_frozen``
+passed 4 of 4 in 96 s. ``record`` needs a committed row, which ``make
+lp-signoff RECORD=1`` in a release run writes. The goals passed: 96.879 mW
+(at most 102), clock 20.836 mW (at most 28), 24,211 cycles a position (at
+most 24,211 and 28,000), die area. ``scripts/clock_power.tcl`` sorts the
+clock network of this build (mW):
+
+=================================  =====  ==============================  ======
+kind                               cells  sizes                           mW
+=================================  =====  ==============================  ======
+port buffer and root               3      buf_16                          0.08
+SRAM branch                        19     buf_16                          0.55
+single-load stages                 175    88 buf_4 leaf stages, 87 buf_16 2.45
+branch buffers                     306    297 buf_16, 9 buf_4             8.19
+leaf buffers                       836    786 buf_4, 29 buf_8, 21 buf_16  8.30
+buffers under clock gates          547    540 buf_4, 7 buf_8              0.21
+clock gates                        519    slgcp_1                         1.02
+buffers that drive nothing         3      buf_16                          0.05
+total                              2,408                                  20.84
+=================================  =====  ==============================  ======
+
+The three buffers that drive nothing are TritonCTS buffers whose loads the
+channel and late-leaf feeds took away. The script's reference tree for the
+same sinks came to 10.9 mW.
+
+The own checks passed on the final database (``make -k scan-shift
+four-state-netlist check-layout`` with the derivative's paths, then
+``power-sources`` and ``scripts/check_spares.tcl``, 13:24 to 13:32 UTC):
+
+* scan shift: ``SCAN SHIFT PASS``, 15 chains of 610 registers on clk and 104
+  on hclk, 0 errors;
+* four-state reset simulation of the netlist: ``FOUR STATE PASS``;
+* check-layout: no withdrawn SRAM in any database or file of the build, no
+  TopMetal2 shape, clk register skew 0.541, 0.346 and 0.246 ns at slow,
+  typical and fast (limits 0.6, 0.45 and 0.3), hclk 0.016 to 0.017 ns, SRAM
+  lead 1.017 to 1.113 ns at slow;
+* feed points equal to ``signoff/lp_power_sources.toml`` (392 on VDD, 383 on
+  VSS);
+* spares: 771 of 24 kinds as in ``flow/spare_mix.tcl``, every gate input on
+  one of 253 tie nets, no gate output connected, dont_touch on every gate,
+  every spare register on an ungated clk path with D tied low and RESET_B
+  high, scan pins driven.
+
+The estimate of ``scripts/power_estimate.tcl`` on the final database with
+placement parasitics was 97.8 mW (clock 20.9 mW), 0.9 mW over sign-off's.
+Its scan shift estimate was 51.0 mW, against 61.1 mW for 1.1's database.
