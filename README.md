@@ -198,8 +198,8 @@ run on it. The 1.1 column is the release run of 1.1.
 | scan shift power, 25 MHz (own estimate) | none | 61.1 mW | 51.0 mW |
 | cycles a position, workload | 24,211 (1.2) | 24,211 | 24,211 |
 | setup / hold slack, every mode and corner | >= 0 | +0.439 / +0.052 ns | +0.315 / +0.039 ns |
-| clk register skew, slow (sign-off) | 0.6 ns | 0.408 ns | 0.541 ns |
-| SRAM clock lead at slow | 1.0 to 1.5 ns | 1.14 to 1.28 ns | 1.02 to 1.11 ns (flow report) |
+| clk register skew, slow / typ / fast | 0.6 / 0.45 / 0.3 ns | 0.408 / 0.217 / 0.151 ns | 0.541 / 0.346 / 0.246 ns |
+| SRAM clock lead at slow | 1.0 to 1.5 ns | 1.14 to 1.28 ns | 1.02 to 1.11 ns |
 | clock pin edge, typical | 150 ps | 94.6 ps | 131.4 ps |
 | worst slew / load, slow | Liberty and 1.2 ns | 0.556 of 0.595 ns / 60.8 of 64 fF | 1.154 of 1.2 ns / 60.7 of 64 fF |
 | clk insertion delay, slow / typ / fast (Liberty) | within 0.1 ns of 1.1 | 1.325-2.809 / 0.875-1.777 / 0.614-1.232 | 1.355-2.777 / 0.890-1.773 / 0.630-1.227 |
@@ -219,9 +219,12 @@ Both failures are errors of how that run was set up, not of the design:
 run of `--only frozen` with it in place then passed 4 of 4 (ports, pins, pin
 order, outline); `record` wants a row for jaufen_ldpc_lp in runs/signoff.csv,
 which the release run's `make lp-signoff RECORD=1` writes. Every goal passed,
-power 96.9 mW and clock power 20.8 mW among them. The own checks are in
-runs/derivative-1.2.rst; the drop-in check fails on the clk pin capacitance
-alone, which stands in tb/pending.
+power 96.9 mW and clock power 20.8 mW among them. The own checks passed on
+its database: scan shift through all 16 chains, the four-state reset
+simulation of the netlist, check-layout at every corner (skew, SRAM lead, no
+TopMetal2, no withdrawn shape), the feed points and the spare check. The
+drop-in check passes on every insertion delay and fails on the clk pin
+capacitance alone, which stands in tb/pending (runs/derivative-1.2.rst).
 
 ## Open items
 
