@@ -185,3 +185,10 @@ four-state-netlist check-layout`` with the derivative's paths, then
 The estimate of ``scripts/power_estimate.tcl`` on the final database with
 placement parasitics was 97.8 mW (clock 20.9 mW), 0.9 mW over sign-off's.
 Its scan shift estimate was 51.0 mW, against 61.1 mW for 1.1's database.
+
+``scripts/check_spares.tcl`` was seen to fail once, on a scratch copy of a
+placed test database (1.0's floorplan placed with the spares) in which one
+spare gate's dont_touch was lifted and its input B disconnected from its tie
+net: it stopped with ``FAIL every spare gate input on a tie net: 1 misses,
+spare_g5_nand2_1_0/B``. It also fails on a database without spares, where
+every kind's count is missing.
