@@ -24,6 +24,7 @@ dict for {strip sinks} $strip_sinks {
     foreach iterm $sinks { $iterm disconnect }
     puts "[llength $sinks] registers in message $strip leave the register tree"
 }
+
 # Posterior channel registers too: with small leaves, the H-tree's long feeds into the channels
 # arrived 0.2 ns after the rest at the fast corner
 set posterior_sinks [posterior_strip_sinks]
@@ -31,12 +32,13 @@ dict for {strip sinks} $posterior_sinks {
     foreach iterm $sinks { $iterm disconnect }
     puts "[llength $sinks] registers in $strip leave the register tree"
 }
+
 # Every clock gate drives leaves of its own
 # A lane entry's eight registers spread over about 200 um, too far for the gate's own drive, so each
 # gate gets one buf_4 leaf at its registers' centre and moves beside it. The control gates with 32
-# registers drive four leaves and get a feed of their own a stage earlier. The lane gates stay
+# registers drive four leaves through a buf_8 and get a feed of their own. The lane gates stay
 # sinks of the tree, a leaf stage later than the free registers' leaves, which the free tree's
-# root makes up below.
+# root makes up on the global routes (clock_tune_lp.tcl).
 set gates {}
 foreach inst [[block] getInsts] {
     if {[[$inst getMaster] getName] eq $scan(clock_gate)} { lappend gates $inst }
