@@ -366,21 +366,25 @@ Release 1.2 changes no RTL and no test: its sign-off runs 1.1's bench,
 coverage, mutants and planted faults on 1.1's patched sources. What is new
 is checked on the layout, by sign-off and by these own checks:
 
-==========================================  ======================================  =====================================
-check                                       what it holds                           seen to fail on
-==========================================  ======================================  =====================================
-``make drop-in`` (scripts/check_drop_in.py)  clk and hclk insertion delays within     ``make drop-in-bad`` in CI: a copy of
-                                            0.1 ns of 1.1's views, pin              the 1.1 views with one delay 0.15 ns
-                                            capacitance within 10%                  late and clk's capacitance 12% up
-floorplan on the frozen outline             utilization of 51% to 53%               a band of 53% to 55% in a scratch
-                                                                                    copy of ``flow/outline.tcl``
-``make lp-spares`` (scripts/check_spares.tcl)  the spare mix, tied inputs, open      a spare gate input moved off its tie
-                                            outputs, dont_touch, spare registers    net in a scratch database
-                                            on ungated clk leaves and the chains
-``make scan-shift``, ``check-layout``       every chain, skew, SRAM lead, no        as for 1.0
-``four-state-netlist``, ``power-sources``   TopMetal2, no withdrawn shape, the
-                                            reset state, the feed points
-==========================================  ======================================  =====================================
+===============================  =====================================  =====================================
+check                            what it holds                          seen to fail on
+===============================  =====================================  =====================================
+``make drop-in``                 clk and hclk insertion delays within   ``make drop-in-bad`` in CI: a copy of
+                                 0.1 ns of 1.1's views, pin             the 1.1 views with one delay 0.15 ns
+                                 capacitance within 10%                 late and clk's capacitance 12% up
+                                 (scripts/check_drop_in.py)
+floorplan on the frozen outline  utilization of 51% to 53%              a band of 53% to 55% in a scratch
+                                                                        copy of ``flow/outline.tcl``
+``make lp-spares``               the spare mix, tied inputs, open       a spare gate input moved off its tie
+                                 outputs, dont_touch, spare registers   net in a scratch database
+                                 on ungated clk leaves and the chains
+                                 (scripts/check_spares.tcl)
+the block's own checks           every chain (``scan-shift``), the      as for 1.0
+                                 reset state (``four-state-netlist``),
+                                 skew, SRAM lead, no TopMetal2, no
+                                 withdrawn shape (``check-layout``),
+                                 the feed points (``power-sources``)
+===============================  =====================================  =====================================
 
 Lane bench
 ----------
