@@ -16,22 +16,22 @@ reference model in ``model/`` follows this document bit for bit.
 Sizes
 -----
 
-=============================  =========  ======================================
-quantity                       value      derivation
-=============================  =========  ======================================
-lanes (``LANES``), circulant Z 32         one circulant is one memory word
-block columns a position       64         64 x Z = 2,048 bits a position
-row groups a position          12         12 x Z = 384 syndrome bits
-edges a row group              16         64 columns x 3 edges / 12 row groups
-window                         5          positions t to t+4, 60 row groups
-coupling memory                2          rows of t touch columns of t-2..t
-posterior slots                8          t-2 .. t+4 and the slot being loaded
-syndrome slots                 8          position n in slot n mod 8
-message words                  960        60 row groups x 16 edges
-reveal round count             20 bits    65,533 positions x 15 rounds =
-                                          982,995, below 2^20
-passed count                   16 bits    at most 65,533 positions
-=============================  =========  ======================================
+==============================  =========  ======================================
+quantity                        value      derivation
+==============================  =========  ======================================
+lanes (``LANES``), circulant Z  32         one circulant is one memory word
+block columns a position        64         64 x Z = 2,048 bits a position
+row groups a position           12         12 x Z = 384 syndrome bits
+edges a row group               16         64 columns x 3 edges / 12 row groups
+window                          5          positions t to t+4, 60 row groups
+coupling memory                 2          rows of t touch columns of t-2..t
+posterior slots                 8          t-2 .. t+4 and the slot being loaded
+syndrome slots                  8          position n in slot n mod 8
+message words                   960        60 row groups x 16 edges
+reveal round count              20 bits    65,533 positions x 15 rounds =
+                                           982,995, below 2^20
+passed count                    16 bits    at most 65,533 positions
+==============================  =========  ======================================
 
 The code
 --------
@@ -105,7 +105,7 @@ Read pass, for each edge e:
 * Otherwise v2c = sat63(P - c2v), where c2v is 0 while the row group is fresh
   (see below) and sat63 clamps to -63..+63.
 * The lane stores v2c and the pin flag in entry e of its 16-entry buffer, and
-  updates its tracker with m = |v2c| and s = sign(v2c). On the first edge the
+  updates its tracker with m = ``|v2c|`` and s = sign(v2c). On the first edge the
   tracker starts as min1 = m, index = e, min2 = 63, parity = s. On the others,
   if m < min1 then min2 = min1, min1 = m and index = e; else if m < min2 then
   min2 = m; parity = parity XOR s.
@@ -716,7 +716,7 @@ leaves buf_4, sized by balancing           15.5        leaf sizing, edge limit
 no dummy loads                             3.2         leaf balancing
 one buf_4 under each lane gate             0.7         gated and free means
 no balancing buffers in the tree           1.7         root delay, free tree root
-clock network                              37.8 to about 20
+clock network, estimate                    about 18    37.8 to about 20 mW
 =========================================  ==========  ===========================
 
 The branch buffers stay buf_16 (8.8 mW in the trial), because the H-tree's

@@ -146,19 +146,19 @@ lp-signoff RECORD=1`` in a release run writes. The goals passed: 96.879 mW
 most 24,211 and 28,000), die area. ``scripts/clock_power.tcl`` sorts the
 clock network of this build (mW):
 
-=================================  =====  ==============================  ======
-kind                               cells  sizes                           mW
-=================================  =====  ==============================  ======
-port buffer and root               3      buf_16                          0.08
-SRAM branch                        19     buf_16                          0.55
-single-load stages                 175    88 buf_4 leaf stages, 87 buf_16 2.45
-branch buffers                     306    297 buf_16, 9 buf_4             8.19
-leaf buffers                       836    786 buf_4, 29 buf_8, 21 buf_16  8.30
-buffers under clock gates          547    540 buf_4, 7 buf_8              0.21
-clock gates                        519    slgcp_1                         1.02
-buffers that drive nothing         3      buf_16                          0.05
-total                              2,408                                  20.84
-=================================  =====  ==============================  ======
+==========================  =====  =================================  =====
+kind                        cells  sizes                              mW
+==========================  =====  =================================  =====
+port buffer and root        3      buf_16                             0.08
+SRAM branch                 19     buf_16                             0.55
+single-load stages          175    88 buf_4 (leaf stages), 87 buf_16  2.45
+branch buffers              306    297 buf_16, 9 buf_4                8.19
+leaf buffers                836    786 buf_4, 29 buf_8, 21 buf_16     8.30
+buffers under clock gates   547    540 buf_4, 7 buf_8                 0.21
+clock gates                 519    slgcp_1                            1.02
+buffers that drive nothing  3      buf_16                             0.05
+total                       2,408                                     20.84
+==========================  =====  =================================  =====
 
 The three buffers that drive nothing are TritonCTS buffers whose loads the
 channel and late-leaf feeds took away. The script's reference tree for the
