@@ -156,7 +156,7 @@ The scan chains shift through on the 1.1 database, chain 0 now holding 657
 registers, and the four-state reset simulation of its netlist and of the
 patched RTL leaves nothing unknown.
 
-To build either release from a clean checkout:
+To build each release from a clean checkout:
 
     make signoff RECORD=1     # 1.0: flow to GDS, views, sign-off, own checks
     make eco-signoff RECORD=1 # 1.1: 1.0's flow, the ECO, its views, sign-off, own checks
@@ -201,7 +201,7 @@ run on it. The 1.1 column is the release run of 1.1.
 | clk register skew, slow / typ / fast | 0.6 / 0.45 / 0.3 ns | 0.408 / 0.217 / 0.151 ns | 0.541 / 0.346 / 0.246 ns |
 | SRAM clock lead at slow | 1.0 to 1.5 ns | 1.14 to 1.28 ns | 1.02 to 1.11 ns |
 | clock pin edge, typical | 150 ps | 94.6 ps | 131.4 ps |
-| worst slew / load, slow | Liberty and 1.2 ns | 0.556 of 0.595 ns / 60.8 of 64 fF | 1.154 of 1.2 ns / 60.7 of 64 fF |
+| slew and load nearest their limits, slow | Liberty and 1.2 ns | 0.556 of 0.595 ns / 60.8 of 64 fF | 1.154 of 1.2 ns / 60.7 of 64 fF |
 | clk insertion delay, slow / typ / fast (Liberty) | within 0.1 ns of 1.1 | 1.325-2.809 / 0.875-1.777 / 0.614-1.232 | 1.355-2.777 / 0.890-1.773 / 0.630-1.227 |
 | clk pin capacitance, slow | within 10% of 1.1 | 91.3 fF | 118.4 fF (+30%, open) |
 | static IR drop, VDD / VSS | 3% | 0.160% / 0.107% | 0.143% / 0.093% |
