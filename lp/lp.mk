@@ -51,11 +51,11 @@ lp-power-sources: lp-gds
 	$(SUBMAKE) power-sources CHECK_ODB=$(LP_FLOW)/final.odb POWER_SOURCES=signoff/lp_power_sources.toml
 
 # Sign-off of 1.2: 1.0's database for the frozen table, the derivative to GDS, its views, the
-# drop-in comparison with 1.1's views, the whole signoff run and the own checks
+# drop-in comparison of the views just written with 1.1's, the whole signoff run and the own checks
 lp-signoff: eco-source lp-gds gds
 	status=0; \
 	$(SUBMAKE) lp-views || status=1; \
-	$(SUBMAKE) drop-in || status=1; \
+	$(SUBMAKE) drop-in DROP_IN_NEW=$(LP_FLOW)/views || status=1; \
 	signoff run $(LP_CONFIG) --out build/signoff/lp_full -j $(THREADS) $(if $(RECORD),--record) || status=1; \
 	$(SUBMAKE) -k scan-shift four-state-netlist check-layout $(LP_CHECKS) || status=1; \
 	$(SUBMAKE) lp-power-sources lp-spares || status=1; \
