@@ -98,9 +98,9 @@ beside it:
 
 * The release run, and with it ``record``, the whole run's ``frozen`` and
   ``--release``.
-* The port net of clk runs on Metal5 beside the root delay chain's net, which
-  adds 31 fF of coupling to 1.1's route; the chain must start away from the
-  port net.
+* The port net of clk has 1.1's route, but the root chain's output net, which
+  drives the tree's roots and the SRAM and feed taps, runs beside it on
+  Metal5 and adds 31 fF of coupling.
 * Three TritonCTS buffers emptied by the channel and late-leaf feeds drive
   nothing (0.05 mW).
 * The skew at slow (0.541 of 0.6 ns), the SRAM lead (down to 1.02 ns of a 1.0
