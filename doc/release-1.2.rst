@@ -98,9 +98,9 @@ beside it:
 
 * The release run, and with it ``record``, the whole run's ``frozen`` and
   ``--release``.
-* The port net of clk has 1.1's route, but the root chain's output net, which
-  drives the tree's roots and the SRAM and feed taps, runs beside it on
-  Metal5 and adds 31 fF of coupling.
+* The port net of clk has 1.1's route, but the root chain's output net runs
+  west to the gated registers' tree root on the next Metal5 track for 280 um
+  and adds 31 fF of coupling.
 * Three TritonCTS buffers emptied by the channel and late-leaf feeds drive
   nothing (0.05 mW).
 * The skew at slow (0.541 of 0.6 ns), the SRAM lead (down to 1.02 ns of a 1.0

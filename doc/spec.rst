@@ -684,9 +684,9 @@ The insertion delay that the chip's tree is balanced to is set at the root,
 ahead of every branch, where OCV's common-path credit covers it. The port
 drives a buf_16 where 1.1's port buffer sat, so the port sees the same wire
 and load, and a chain of buf_4 stages beside the tree's root follows it. In
-the development build the chain's output net, which also fed the SRAM branch
-and several feeds, ran beside the port net on Metal5 and added 31 fF of
-coupling to the port's load (open, tb/pending). The
+the development build the chain's output net ran west to the gated
+registers' tree root on the next Metal5 track to the port net's and added 31
+fF of coupling to the port's load (open, tb/pending). The
 number of stages is chosen so that the latest register arrives where 1.0's
 did at the same flow stage (same estimates, same port driver): 3.167 ns at
 the slow corner after the tree and 3.042 ns on the global routes, before

@@ -127,9 +127,12 @@ clk min_clock_tree_path, rise). The port net has 1.1's route, Metal3 to
 Metal4 to a 416 um run on Metal5 to the port buffer in 1.1's place, and the
 same global-route estimate (64.9 fF against 64.0 fF at slow). In the
 extracted SPEF it carries 91.2 fF against 67.0 fF: 30.9 fF of it is coupling
-to ``clock_root_delay_1_net``, the output of the chain's one stage, which
-drives the tree's roots and the SRAM and feed taps across the block and runs
-beside the port net on Metal5, and 25.9 fF to one signal net. 1.1's port net
+to ``clock_root_delay_1_net``, the output of the chain's one stage, and 25.9
+fF to one signal net. That net drives the free registers' tree root
+(``clkbuf_regs_0_`` at x 879 um) and the gated registers' tree root
+(``delaybuf_0_`` at x 161 um), and its run west to the second lies on Metal5
+at y 946.68 um from x 171 to 527 um, beside the port net's run at y 947.1 um
+from x 32 to 448 um. 1.1's port net
 had 25.0 fF of coupling to one signal net and none to a clock net.
 
 ``signoff run signoff/jaufen_ldpc_lp.toml --out build/signoff/lp_full -j 10``

@@ -235,11 +235,11 @@ Release 1.2:
   `make lp-signoff RECORD=1`, then `--release` if tb/pending holds no row of
   jaufen_ldpc_lp) has not been made.
 * The clk port's pin capacitance is 118.4 fF against 1.1's 91.3 fF (tb/pending).
-  The port net has 1.1's route and length, but the root chain's output net,
-  which drives the tree's roots and taps for the SRAM branch and several
-  feeds, runs beside it on Metal5 and adds 31 fF of coupling. The feeds must
-  tap the tree rather than the chain, or the port net get a spacing rule and
-  a length sized for 1.1's load; neither was tried.
+  The port net has 1.1's route and length, but the root chain's output net
+  runs west to the gated registers' tree root on the next Metal5 track for
+  280 um and adds 31 fF of coupling. That root must sit away from the port
+  net's row, or the port net get a spacing rule and a length sized for 1.1's
+  load; neither was tried.
 * Three tree buffers that the channel and late-leaf feeds emptied are left
   driving nothing (0.05 mW); the clock stage should remove them.
 * The register skew at slow is 0.541 ns of the 0.6 ns limit, against 0.408 ns
