@@ -571,7 +571,7 @@ Release 1.2 is a new implementation of 1.1's function that chip integration
 can drop in where 1.1 sat, with less power and with spare cells for
 metal-only changes. Its sources are 1.1's patched sources (``make
 eco-source``), and its RTL does not change. The block's flow builds it again
-from synthesis, with ``FLOW_VARIANT=lp`` selecting the settings in
+from synthesis, with ``VARIANT=lp`` (lp/lp.mk) selecting the settings in
 ``flow/settings_lp.tcl``, the spare cells and the derivative's clock tree.
 Drop-in means four things:
 
@@ -590,7 +590,8 @@ than 1.1's 24,211.
 Where 1.1's power goes
 ~~~~~~~~~~~~~~~~~~~~~~
 
-1.1 draws 113.5 mW on the workload (sign-off's power check, typical corner):
+1.1 draws 113.5 mW on the workload (sign-off's power check, typical corner,
+in the baseline run of runs/baseline-1.2.rst as in 1.1's release run):
 clock network 37.8 mW, registers 33.5 mW, other logic 12.2 mW and the SRAMs
 30.0 mW. ``scripts/clock_power.tcl`` sorts the clock network by its place in
 the tree and sums sign-off's power of each cell (runs/power-breakdown-1.1.rst
