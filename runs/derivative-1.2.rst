@@ -35,7 +35,10 @@ slow). Leaves behind gates are now left to the gated and free means, which
 the tuning stage meets by delaying the free tree's root, as 1.0 does. Its
 SRAM branch ended 0.13 ns early against 1.0 at slow (1.405 against 1.535
 ns), outside what the drop-in window would allow after extraction. The run
-was stopped in detailed routing.
+was stopped in detailed routing. ``scripts/power_estimate.tcl`` on its
+``5_grt`` database with global-route parasitics read 99.3 mW in all and 21.8
+mW in the clock network; on 1.0's ``5_grt`` the same estimate was 1.2 mW over
+sign-off's final figure.
 
 Second run
 ----------
