@@ -48,9 +48,10 @@ identifiers; eacf5a7 renames them.
 
 CI (`.ci/run`, which calls `make ci`, now with the derivative's floorplan and
 configuration and the drop-in check's bad-input test) passed with an empty
-HOME on a clean clone of 3c73683 in 31 minutes. The commits after it change
-the derivative's clock scripts, its views, documents and run records, none of
-which CI runs.
+HOME on a clean clone of 57fbe4d in 30 minutes. The commits after it change
+documents, run records, comments of the derivative's clock stage and the
+views that `make lp-signoff` hands to its drop-in check, none of which CI
+runs.
 
 RTL freeze: **declared at commit 412e6f3**. Later RTL changes need a reason
 from a report, a review or a failing test, named in the commit. None was
