@@ -436,7 +436,7 @@ proc group_late_leaves {late reach} {
     set pending [lsort -real -index 2 [lmap row $rows { if {[lindex $row 1] < $median + $late} continue; set row }]]
     set groups 0
     while {[llength $pending]} {
-        lassign [lindex $pending 0] first - x0 y0
+        lassign [lindex $pending 0] - - x0 y0
         set near [lsort -real -index 0 [lmap row $pending {
             list [expr {abs([lindex $row 2] - $x0) + abs([lindex $row 3] - $y0)}] $row
         }]]
@@ -487,4 +487,20 @@ proc sram_aim {branches stage} {
         if {[string match sram_clock_* $name]} { dict set branch offset $offset }
         set branch
     }]
+}
+
+# The free registers' tree takes buffers at its root, as 1.0's does on the global routes, until the
+# gated registers' mean is within half a stage of the free ones'
+proc meet_gated_mean {edit_begin edit_end} {
+    global clock_tree
+    set gated [gated_registers]
+    set existing [llength [lsearch -all -glob [lmap inst [[block] getInsts] { $inst getName }] clock_free_delay*]]
+    for {set added 0} {$added < 4} {incr added} {
+        lassign [gated_and_free_means $gated] gated_mean free_mean
+        puts [format "%d gated registers at %.3f ns, free ones at %.3f ns, %d delay buffers" [dict size $gated] $gated_mean $free_mean $added]
+        if {$gated_mean - $free_mean < $clock_tree(stage_delay) / 2} break
+        uplevel #0 $edit_begin
+        delay_free_tree [expr {$existing + $added}]
+        uplevel #0 $edit_end
+    }
 }

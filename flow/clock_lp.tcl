@@ -80,14 +80,8 @@ split_clock_nets
 # Free registers' tree delayed at its root until it meets the gated registers, as 1.0 does on the
 # global routes
 set_propagated_clock [all_clocks]
-set gated [gated_registers]
-for {set added 0} {$added < 4} {incr added} {
-    estimate_parasitics -placement
-    lassign [gated_and_free_means $gated] gated_mean free_mean
-    puts [format "%d gated registers at %.3f ns, free ones at %.3f ns, %d delay buffers" [dict size $gated] $gated_mean $free_mean $added]
-    if {$gated_mean - $free_mean < $clock_tree(stage_delay) / 2} break
-    delay_free_tree $added
-}
+estimate_parasitics -placement
+meet_gated_mean {} {estimate_parasitics -placement}
 
 # Leaves evened out, then the root delay
 set leaf_stages 0

@@ -39,15 +39,7 @@ for {set round 0} {$round < 2} {incr round} {
 # On the routes the lane entries behind their gates and leaves came 0.2 ns after the free
 # registers at the slow corner. As in 1.0, the free tree takes buffers at its root until the two
 # means are within half a stage.
-set gated [gated_registers]
-for {set added 0} {$added < 4} {incr added} {
-    lassign [gated_and_free_means $gated] gated_mean free_mean
-    puts [format "%d gated registers at %.3f ns, free ones at %.3f ns, %d delay buffers" [dict size $gated] $gated_mean $free_mean $added]
-    if {$gated_mean - $free_mean < $clock_tree(stage_delay) / 2} break
-    begin_clock_edit
-    delay_free_tree [expr {[llength [lsearch -all -glob [lmap inst [[block] getInsts] { $inst getName }] clock_free_delay*]]}]
-    end_clock_edit
-}
+meet_gated_mean begin_clock_edit end_clock_edit
 
 # Feeds measured on the routes and rebuilt where they miss by more than a tenth of a nanosecond:
 # channels, strips and control gates first, then the SRAM branch, then the root delay
