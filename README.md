@@ -49,9 +49,8 @@ identifiers; eacf5a7 renames them.
 CI (`.ci/run`, which calls `make ci`, now with the derivative's floorplan and
 configuration and the drop-in check's bad-input test) passed with an empty
 HOME on a clean clone of 57fbe4d in 30 minutes. The commits after it change
-documents, run records, comments of the derivative's clock stage and the
-views that `make lp-signoff` hands to its drop-in check, none of which CI
-runs.
+documents, run records, the derivative's clock stage scripts and the views
+that `make lp-signoff` hands to its drop-in check, none of which CI runs.
 
 RTL freeze: **declared at commit 412e6f3**. Later RTL changes need a reason
 from a report, a review or a failing test, named in the commit. None was
