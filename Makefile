@@ -43,8 +43,8 @@ SDC := constraints/jaufen_ldpc.func.sdc constraints/jaufen_ldpc.shift.sdc
 .PHONY: all synth floorplan place cts grt route eco final gds signoff stages pictures ci-flow check-floorplan early picture congestion clean FORCE \
 	bench mutants model lane-bench ci views compare-views
 
-# The default builds release 1.1: 1.0's flow to GDS, then the ECO on its database (eco/eco.mk)
-all: eco-gds
+# The default builds the block to its final database and GDS
+all: gds
 
 $(BUILD) $(LOGS):
 	@mkdir -p $@
@@ -324,14 +324,13 @@ compare-views:
 # The project's own checks of what signoff does not measure
 include scripts/checks.mk
 
-# Release 1.1, an ECO on the 1.0 database
-include eco/eco.mk
-
-# Release 1.2, the low-power derivative
-include lp/lp.mk
+# The 1.1 ECO (eco/eco.mk) and the 1.2 derivative's run folder (lp/lp.mk) build the layouts of
+# releases 1.1 and 1.2 from the sources at commit 1ac7030, where this Makefile includes them. The
+# RTL here holds 1.1's registers and the later repairs, and the block is laid out whole, so
+# neither is part of this build.
 
 # Landing check
-ci: model lane-bench four-state mutants ci-flow eco-four-state eco-bench drop-in-bad lp-ci
+ci: model lane-bench four-state mutants ci-flow
 
 clean:
-	rm -rf $(BUILD) build/early build/eco
+	rm -rf $(BUILD) build/early

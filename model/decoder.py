@@ -67,6 +67,14 @@ def status_word(position, cause, rounds):
     return (failed << 31) | ((cause & 3) << 24) | ((rounds & 0xF) << 16) | (position & 0xFFFF)
 
 
+def block_counts(output):
+    """REVEAL_ROUNDS and PASSED after the block whose key_out words are given."""
+    status = output[64::65]
+    rounds = sum((word >> 16) & 0xF for word in status)
+    passed = sum(1 for word in status if not word >> 31)
+    return rounds, passed
+
+
 # Alice
 
 def encode(alice_bits):

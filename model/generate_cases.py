@@ -42,7 +42,7 @@ class Block:
     schedule: list
     alice: np.ndarray
     bob: np.ndarray
-    withhold_first: bool = False
+    withhold: int = 0
     timeout: int = TIMEOUT_DEFAULT
     result: tuple = field(default=None, repr=False)
 
@@ -54,7 +54,7 @@ class Block:
 
         def answer(position, round_number):
             asked.append((position, round_number))
-            if self.withhold_first and len(asked) == 1:
+            if len(asked) == self.withhold:
                 return None
             return oracle(position, round_number)
 
@@ -157,6 +157,18 @@ TIMEOUT_CASE = Params(n=5, punctured=64, reveal_size=16, magnitude=31, offset=1,
 TIMEOUT_PAIR = 2
 TIMEOUT_SEED = 1
 
+CARRY = Params(n=8, punctured=128, reveal_size=2, magnitude=6, offset=1,
+               iterations=1, reveal_iterations=1, round_limit=15, session=0x1C)
+CARRY_QBER = 0.008
+CARRY_SEED = 3
+
+# The seventh reveal request is the second of position 3
+SECOND_ROUND = Params(n=6, punctured=64, reveal_size=2, magnitude=8, offset=1,
+                      iterations=1, reveal_iterations=1, round_limit=4, session=0x1D)
+SECOND_ROUND_QBER = 0.01
+SECOND_ROUND_SEED = 3
+SECOND_ROUND_WITHHELD = 7
+
 SHORT_FIRST = Params(n=1, punctured=32, reveal_size=8, magnitude=5, offset=1,
                      iterations=2, reveal_iterations=2, round_limit=2, session=0x14)
 SHORT_SECOND = replace(SHORT_FIRST, n=2)
@@ -214,7 +226,20 @@ def reveal_blocks(seed=REVEAL_SEED):
 
 def timeout_blocks(seed=TIMEOUT_SEED):
     block = pair_block(seed, TIMEOUT_CASE, TIMEOUT_PAIR)
-    block.withhold_first = True
+    block.withhold = 1
+    block.timeout = TIMEOUT_SHORT
+    return [block]
+
+
+def carry_blocks(seed=CARRY_SEED):
+    # Near the threshold with rounds of two bits and up to 15 of them, so
+    # that the round fields of one block add up to more than 32
+    return [plain_block(seed, CARRY, CARRY_QBER)]
+
+
+def second_round_timeout_blocks(seed=SECOND_ROUND_SEED):
+    block = plain_block(seed, SECOND_ROUND, SECOND_ROUND_QBER)
+    block.withhold = SECOND_ROUND_WITHHELD
     block.timeout = TIMEOUT_SHORT
     return [block]
 
@@ -327,6 +352,10 @@ def require(condition, message):
         raise CaseError(message)
 
 
+def all_passed_before(trace, position):
+    return all(r["cause"] == model.CAUSE_NONE for r in trace[:position])
+
+
 def all_passed(block):
     return all(r["cause"] == model.CAUSE_NONE and r["first_check"] for r in block.trace)
 
@@ -384,6 +413,58 @@ def shows_timeout(blocks):
     require(causes(trace[position + 1:]) == [3] * (len(trace) - position - 1),
             "later position not cause 3")
     return summary(trace)
+
+
+def count_carries(output):
+    # (position, upper part before the carry) of every status word whose
+    # round field carries out of the low four bits of REVEAL_ROUNDS
+    carries = []
+    total = 0
+    for word in output[64::65]:
+        rounds = (word >> 16) & 0xF
+        if (total & 0xF) + rounds > 0xF:
+            carries.append((word & 0xFFFF, total >> 4))
+        total += rounds
+    return carries
+
+
+def shows_carry(blocks):
+    block = blocks[0]
+    trace = block.trace
+    require(block.params.round_limit == 15, "ROUND_LIMIT is not 15")
+    failed = [r["position"] for r in trace if r["cause"] == model.CAUSE_ROUNDS]
+    require(len(failed) == 1 and trace[failed[0]]["rounds"] == 15,
+            "no position fails with cause 1 after 15 rounds")
+    t = failed[0]
+    require(t >= 3 and all_passed_before(trace, t - 2), "no position passes before t-2")
+    waiting = trace[t - 2:t]
+    require(all(r["cause"] == model.CAUSE_BLOCK and r["rounds"] > 0 for r in waiting),
+            "positions t-2 and t-1 spent no round before t failed")
+    carries = count_carries(block.result[0])
+    require(len(carries) >= 2 and carries[1][1] > 0,
+            "fewer than two carries, or the second onto an upper part of 0")
+    rounds, passed = model.block_counts(block.result[0])
+    return (f"{summary(trace)}; REVEAL_ROUNDS {rounds}, PASSED {passed}, carries at positions "
+            + ", ".join(str(position) for position, _ in carries))
+
+
+def shows_second_round_timeout(blocks):
+    block = blocks[0]
+    trace = block.trace
+    requests = block.result[1]
+    require(len(requests) == block.withhold, "requests after the withheld one")
+    position = requests[-1] & 0xFFFF
+    round_number = (requests[-1] >> 16) & 0xF
+    require(round_number == 2, f"withheld request is for round {round_number}, not 2")
+    failed = trace[position]
+    require(failed["cause"] == model.CAUSE_TIMEOUT and failed["rounds"] == 1,
+            "timeout in round 2 does not end in cause 2 with one round")
+    require(position >= 3 and all_passed_before(trace, position - 2), "no position passes before t-2")
+    waiting = trace[position - 1]
+    require(waiting["cause"] == model.CAUSE_BLOCK and waiting["rounds"] > 0,
+            "position t-1 spent no round before t failed")
+    rounds, passed = model.block_counts(block.result[0])
+    return f"{summary(trace)}; REVEAL_ROUNDS {rounds}, PASSED {passed}"
 
 
 def shows_short(blocks):
@@ -460,6 +541,8 @@ CASE_LIST = [
     ("workload", workload_blocks, shows_workload),
     ("reveal", reveal_blocks, shows_reveal),
     ("reveal_timeout", timeout_blocks, shows_timeout),
+    ("reveal_carry", carry_blocks, shows_carry),
+    ("second_round_timeout", second_round_timeout_blocks, shows_second_round_timeout),
     ("short_blocks", short_blocks, shows_short),
     ("config_change", config_blocks, shows_config),
     ("reset_block", reset_blocks, shows_reset),
@@ -489,7 +572,7 @@ def params_words(block, reveals, output):
     p = block.params
     words = [p.n, p.punctured, p.reveal_size, p.magnitude, p.offset, p.iterations,
              p.reveal_iterations, p.round_limit, p.session, len(reveals),
-             block.timeout, RETRY_LIMIT, len(output), 1 if block.withhold_first else 0]
+             block.timeout, RETRY_LIMIT, len(output), block.withhold]
     return words + [0] * (32 - len(words))
 
 
@@ -510,6 +593,7 @@ def write_case(folder, blocks):
         write_words(path("syndrome"), model.bits_to_words(syndrome))
         write_words(path("key_out"), output)
         write_words(path("reveals"), reveals)
+        write_words(path("counts"), model.block_counts(output))
     write_words(os.path.join(folder, "blocks.hex"), [len(blocks)])
 
 

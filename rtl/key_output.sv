@@ -30,6 +30,8 @@ module key_output #(
   output logic [31:0]      key_out_data,
 
   output logic [15:0]      positions_output,
+  output logic [19:0]      reveal_rounds,
+  output logic [15:0]      positions_passed,
   output logic             block_done
 );
 
@@ -134,6 +136,77 @@ module key_output #(
       end else if (status_accepted) begin
         positions_output <= positions_output + 16'd1;
       end
+    end
+  end
+
+  // Block counts for software
+  // The accepted status word is registered first, because key_out_ready comes
+  // late in the cycle, and the counts move in the next cycle. A 20-bit add in
+  // one cycle is too deep for the slow corner, so the upper 16 bits of
+  // REVEAL_ROUNDS take an increment that is registered a cycle ahead. It is
+  // current at every count, because 64 key words come between two status
+  // words and none comes in the cycle after block start.
+  logic        count_pending;
+  logic [3:0]  count_rounds;
+  logic        count_passed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_pending <= 1'b0;
+    end else begin
+      count_pending <= status_accepted && !block_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    count_rounds <= key_out_data[19:16];
+    count_passed <= !key_out_data[31];
+  end
+
+  logic [3:0]  rounds_low;
+  logic [15:0] rounds_high;
+  logic [15:0] rounds_high_next;
+  logic [4:0]  rounds_low_sum;
+
+  assign rounds_low_sum = {1'b0, rounds_low} + {1'b0, count_rounds};
+  assign reveal_rounds = {rounds_high, rounds_low};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rounds_low <= 4'd0;
+      rounds_high <= 16'd0;
+      positions_passed <= 16'd0;
+    end else if (block_start) begin
+      rounds_low <= 4'd0;
+      rounds_high <= 16'd0;
+      positions_passed <= 16'd0;
+    end else if (count_pending) begin
+      rounds_low <= rounds_low_sum[3:0];
+      if (rounds_low_sum[4]) begin
+        rounds_high <= rounds_high_next;
+      end
+      positions_passed <= positions_passed + 16'(count_passed);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rounds_high_next <= 16'd1;
+    end else begin
+      rounds_high_next <= rounds_high + 16'd1;
+    end
+  end
+
+  // A count never follows a count or a block start in the next cycle. The
+  // check takes unknown values before the first reset as no count.
+  logic count_recent;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_recent <= 1'b0;
+    end else begin
+      count_recent <= count_pending || block_start;
+      next_increment_current: assert (!(count_recent === 1'b1 && count_pending === 1'b1));
     end
   end
 

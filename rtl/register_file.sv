@@ -33,6 +33,8 @@ module register_file #(
   input  logic        block_active,
   input  logic        block_failed,
   input  logic [15:0] positions_output,
+  input  logic [19:0] reveal_rounds,
+  input  logic [15:0] positions_passed,
   input  logic        word_dropped,
   input  logic        block_done,
   input  logic        block_failed_event,
@@ -55,6 +57,8 @@ module register_file #(
   localparam logic [5:0] IRQ_STATUS_INDEX = 6'h03;
   localparam logic [5:0] IRQ_ENABLE_INDEX = 6'h04;
   localparam logic [5:0] DROPPED_INDEX = 6'h05;
+  localparam logic [5:0] REVEAL_ROUNDS_INDEX = 6'h06;
+  localparam logic [5:0] PASSED_INDEX = 6'h07;
   localparam logic [5:0] BLOCK_LENGTH_INDEX = 6'h08;
   localparam logic [5:0] PUNCTURED_INDEX = 6'h09;
   localparam logic [5:0] REVEAL_SIZE_INDEX = 6'h0A;
@@ -155,6 +159,8 @@ module register_file #(
       IRQ_STATUS_INDEX,
       IRQ_ENABLE_INDEX,
       DROPPED_INDEX,
+      REVEAL_ROUNDS_INDEX,
+      PASSED_INDEX,
       BLOCK_LENGTH_INDEX,
       PUNCTURED_INDEX,
       REVEAL_SIZE_INDEX,
@@ -170,7 +176,7 @@ module register_file #(
     endcase
   end
 
-  assign read_only = (index == ID_INDEX) || (index == STATUS_INDEX);
+  assign read_only = (index == ID_INDEX) || (index == STATUS_INDEX) || (index == REVEAL_ROUNDS_INDEX) || (index == PASSED_INDEX);
   assign control_write = request_write && (index == CONTROL_INDEX);
   assign start_requested = control_write && request_data[0];
 
@@ -465,6 +471,8 @@ module register_file #(
       IRQ_STATUS_INDEX: register_value = {29'd0, irq_status};
       IRQ_ENABLE_INDEX: register_value = {29'd0, irq_enable};
       DROPPED_INDEX: register_value = {16'd0, dropped};
+      REVEAL_ROUNDS_INDEX: register_value = {12'd0, reveal_rounds};
+      PASSED_INDEX: register_value = {16'd0, positions_passed};
       BLOCK_LENGTH_INDEX: register_value = {16'd0, shadow_block_length};
       PUNCTURED_INDEX: register_value = {22'd0, shadow_punctured};
       REVEAL_SIZE_INDEX: register_value = {26'd0, shadow_reveal_size};

@@ -152,6 +152,8 @@ module window_control #(
   logic        block_failed_event;
   logic        block_done;
   logic [15:0] positions_output;
+  logic [19:0] reveal_rounds;
+  logic [15:0] positions_passed;
 
   logic        host_schedule_request;
   logic        host_schedule_write;
@@ -212,6 +214,8 @@ module window_control #(
     .block_active        (block_active),
     .block_failed        (block_failed),
     .positions_output    (positions_output),
+    .reveal_rounds       (reveal_rounds),
+    .positions_passed    (positions_passed),
     .word_dropped        (word_dropped),
     .block_done          (block_done),
     .block_failed_event  (block_failed_event),
@@ -362,6 +366,8 @@ module window_control #(
     .key_out_last      (key_out_last),
     .key_out_data      (key_out_data),
     .positions_output  (positions_output),
+    .reveal_rounds     (reveal_rounds),
+    .positions_passed  (positions_passed),
     .block_done        (block_done)
   );
 

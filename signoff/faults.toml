@@ -82,3 +82,19 @@ fails = "bench:run/test=core_reset,seed=6"
 name = "r2_6_no_syndrome_timeout"
 patch = "tests/faults/r2_6_no_syndrome_timeout.patch"
 fails = "bench:run/test=link_faults,seed=4"
+
+# Release 1.1's block counts (the patch files begin with 'deliberate test bug')
+[[fault]]
+name = "passed_counts_failures"
+patch = "tests/faults/passed_counts_failures.patch"
+fails = "bench:run/test=reveal,seed=2"
+
+[[fault]]
+name = "counts_kept_at_block_start"
+patch = "tests/faults/counts_kept_at_block_start.patch"
+fails = "bench:run/test=short_blocks,seed=9"
+
+[[fault]]
+name = "carry_lost"
+patch = "tests/faults/carry_lost.patch"
+fails = "bench:run/test=reveal,seed=2"
