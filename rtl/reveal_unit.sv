@@ -3,7 +3,8 @@
 // once no syndrome request is outstanding. Answers are matched against the
 // oldest outstanding request only, syndrome payloads go to the window state
 // memory, and a timeout either ends a reveal round or sends the outstanding
-// syndrome requests again, up to the retry limit.
+// syndrome requests again, up to the retry limit. A request counts as sent
+// from the cycle it moves on rvl_out, not from the cycle it is offered.
 module reveal_unit (
   input  logic        clk,
   input  logic        rst_n,
@@ -56,8 +57,8 @@ module reveal_unit (
   logic [16:0] send_position;
   logic [16:0] limit_position;
   logic [16:0] released;
-  logic [3:0]  slot_tag [SLOTS];
-  logic [3:0]  tag;
+  logic [7:0]  slot_tag [SLOTS];
+  logic [7:0]  tag;
   logic        reveal_pending;
   logic        reveal_outstanding;
   logic [3:0]  reveal_tag;
@@ -93,8 +94,10 @@ module reveal_unit (
   logic [31:0] reveal_word;
   logic [31:0] syndrome_word;
 
-  assign reveal_word = {1'b1, session, tag, reveal_round, reveal_position};
-  assign syndrome_word = {1'b0, session, tag, 4'd0, send_position[15:0]};
+  // A syndrome request carries the counter's high bits where a reveal request
+  // has its round, so that its word recurs only every 256 requests.
+  assign reveal_word = {1'b1, session, tag[3:0], reveal_round, reveal_position};
+  assign syndrome_word = {1'b0, session, tag[3:0], tag[7:4], send_position[15:0]};
   assign request_word = launch_reveal ? reveal_word : syndrome_word;
 
   // A request goes only into an empty output register. rvl_out_ready then
@@ -112,12 +115,12 @@ module reveal_unit (
     end
   end
 
-  // Tag counter, reset only by rst_n
+  // Request counter, reset only by rst_n
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag <= '0;
     end else if (launch) begin
-      tag <= tag + 4'd1;
+      tag <= tag + 8'd1;
     end
   end
 
@@ -184,12 +187,24 @@ module reveal_unit (
   logic [31:0] reveal_header;
   logic [31:0] syndrome_header;
 
+  logic [7:0]  head_tag;
+
+  assign head_tag = slot_tag[head_position[2:0]];
   assign reveal_header = {1'b1, session, reveal_tag, reveal_round, reveal_position};
-  assign syndrome_header = {1'b0, session, slot_tag[head_position[2:0]], 4'd0, head_position[15:0]};
+  assign syndrome_header = {1'b0, session, head_tag[3:0], head_tag[7:4], head_position[15:0]};
   assign expected_header = reveal_outstanding ? reveal_header : syndrome_header;
 
+  // Sent requests
+  // A request still in the output register has not been sent. While any
+  // request is outstanding, that register can hold only the newest one.
+  logic        syndrome_sent;
+  logic        reveal_sent;
+
+  assign syndrome_sent = syndrome_outstanding && !(rvl_out_valid && send_position == head_position + 17'd1);
+  assign reveal_sent = reveal_outstanding && !rvl_out_valid;
+
   assign header_expected = !receiving_syndrome && !receiving_reveal;
-  assign header_accepted = input_valid && !halted && header_expected && (reveal_outstanding || syndrome_outstanding) && (input_word == expected_header);
+  assign header_accepted = input_valid && !halted && header_expected && (reveal_outstanding ? reveal_sent : syndrome_sent) && (input_word == expected_header);
   assign reveal_accepted = header_accepted && reveal_outstanding;
   assign syndrome_accepted = header_accepted && !reveal_outstanding;
   assign drop = input_valid && (halted || (header_expected && !header_accepted));
@@ -245,11 +260,12 @@ module reveal_unit (
   end
 
   // Timeout
-  // The count restarts whenever the queue is empty, so a request sent to an
-  // empty queue, an accepted header and a retry all start it from zero.
+  // The count restarts whenever no sent request is outstanding, so a request
+  // that moves to an empty queue, an accepted header and a retry all start it
+  // from zero.
   logic waiting;
 
-  assign waiting = !halted && (syndrome_outstanding || reveal_outstanding);
+  assign waiting = !halted && (syndrome_sent || reveal_sent);
   assign expired = waiting && !header_accepted && (wait_count == timeout);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -302,7 +318,7 @@ module reveal_unit (
       if (launch_reveal) begin
         reveal_pending <= 1'b0;
         reveal_outstanding <= 1'b1;
-        reveal_tag <= tag;
+        reveal_tag <= tag[3:0];
       end
 
       if (launch_syndrome) begin
