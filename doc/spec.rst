@@ -223,7 +223,9 @@ matched by a wrong flip. The block is therefore marked failed. Position t
 keeps its own cause (1 or 2). Positions t-2 and t-1, whose verdicts waited for
 t's rows, and every position after t are output as failed with cause 3 and the hard decisions it holds at
 that moment. No further iterations, checks or requests are made for the block,
-and answers that still arrive are dropped. Positions not yet loaded are still
+and answers that still arrive are dropped. A request that was offered on
+``rvl_out`` before the block failed stays offered until it moves, as the link
+rule requires, and its answer is dropped too. Positions not yet loaded are still
 taken from ``key_in``, so the upstream link never hangs, and go straight to
 the output in order. A position that was already loaded when the block failed
 goes out with its current posterior's hard decisions, one loaded later with its
@@ -269,10 +271,16 @@ field          bits        value
 =============  ==========  =======================================
 kind           [31]        0 syndrome request, 1 reveal request
 session        [30:24]     ``SESSION`` working register
-tag            [23:20]     request counter, +1 for each request sent
-round          [19:16]     k for a reveal request, 0 for a syndrome
+tag            [23:20]     request counter, bits [3:0]
+round          [19:16]     k for a reveal request, request counter
+                           bits [7:4] for a syndrome request
 position       [15:0]      sequence number of the position in the block
 =============  ==========  =======================================
+
+The request counter is eight bits wide. It counts one for each request and is
+reset only by a core reset. A request is sent, and outstanding, from the cycle
+it moves on ``rvl_out``. While it is still offered there it is neither, so it
+runs no timeout and no answer can match it.
 
 A syndrome answer carries 12 words, word r holding the syndrome of row group
 r, bit i for row i. A reveal answer carries one revealed-values word.
@@ -283,8 +291,24 @@ oldest outstanding request word. Any other word, including a word that arrives
 with nothing outstanding, is dropped. Each dropped word increments the
 ``DROPPED`` register and sets the dropped-word interrupt status. Because the
 header holds the session, an answer to a request made before a core reset is
-dropped once software has changed ``SESSION``. The tag is reset only by a core
-reset and tells apart the requests of one session.
+dropped once software has changed ``SESSION``.
+
+Within a session the request counter tells the requests apart, including
+those of earlier blocks whose answers are still on their way. A syndrome
+request word recurs only 256 requests later, so a late syndrome answer can be
+taken for a later one only if that later request is for the same position and
+256 requests, or a multiple of 256, after its own. A reveal request carries
+only the counter's low four bits, but a late reveal answer is never taken for
+a later block's. A later block sends a reveal request only once the answers to
+its own syndrome requests have been accepted, and the peer answers in request
+order, so the late answer arrives before those answers, while no reveal
+request of that block is outstanding, and is dropped.
+
+For example, block A sends eight syndrome requests (counter 0 to 7) and fails
+by timeout, and block B sends eight more (8 to 15) and fails the same way.
+Block C then asks for positions 0 to 2 with counter values 16 to 18, whose
+words differ from A's in bits [19:16]. When the peer's backlog arrives, A's and
+B's answers are dropped and counted, and C takes its own.
 
 Syndrome slots
 ~~~~~~~~~~~~~~
@@ -303,12 +327,21 @@ Timeout and retry
 
 A counter runs while any request is outstanding and restarts when a request is
 sent to an empty queue, when a header is accepted and when requests are sent
-again. When it reaches ``TIMEOUT`` cycles:
+again. A peer that holds ``rvl_out_ready`` low therefore delays the count
+until it takes the request. Counting the restart as clk edge 0 (the edge at
+which the request moves, or the edge after the one that took the accepted
+header), a header taken on ``syn_in`` by edge ``TIMEOUT`` is accepted, and a
+later one is dropped. The header is matched in the cycle after it is taken,
+unless the last payload word of the previous answer is still waiting for the
+window state memory, which can hold it back for a few cycles. If no header is
+accepted by then, at edge ``TIMEOUT`` + 1:
 
 * if the outstanding request is a reveal request, the round ends and the
   position is output as failed (cause 2);
 * otherwise every outstanding syndrome request is sent again, oldest first,
-  with new tags. After ``RETRY_LIMIT`` such repeats without any accepted
+  with new counter values, the first offered on ``rvl_out`` one edge later (or once a
+  request still offered there has moved). Its count restarts when it moves.
+  After ``RETRY_LIMIT`` such repeats without any accepted
   header, the block is marked failed (cause 3 for every position whose
   verdict is not yet complete). A step that is running stops at the end of a
   row group.
