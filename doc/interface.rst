@@ -8,37 +8,37 @@ specification (*Jaufen-LDPC specification*).
 Ports
 -----
 
-=====================  ====  ======  =====  =================================
-port                   dir   width   clock  function
-=====================  ====  ======  =====  =================================
-``clk``                in    1              core clock, 115 MHz
-``rst_n``              in    1              core reset, active low
-``key_in_valid``       in    1       clk    sifted key word valid
-``key_in_ready``       out   1       clk    decoder takes the word
-``key_in_data``        in    32      clk    sifted key word
-``syn_in_valid``       in    1       clk    answer word valid
-``syn_in_ready``       out   1       clk    decoder takes the word
-``syn_in_data``        in    32      clk    answer header or payload word
-``rvl_out_valid``      out   1       clk    request word valid
-``rvl_out_ready``      in    1       clk    peer takes the word
-``rvl_out_data``       out   32      clk    request word
-``key_out_valid``      out   1       clk    corrected key word valid
-``key_out_ready``      in    1       clk    privacy amplification takes it
-``key_out_last``       out   1       clk    marks the status word
-``key_out_data``       out   32      clk    key word or status word
-``hclk``               in    1              AHB clock, 50 MHz
-``hresetn``            in    1              AHB reset, active low
-``hsel`` .. ``hready``  in           hclk   AHB-Lite slave inputs
-``hrdata``             out   32      hclk   read data
-``hreadyout``          out   1       hclk   transfer done
-``hresp``              out   1       hclk   0 OKAY, 1 ERROR
-``irq``                out   1       hclk   interrupt, active high level
-``scan_en``            in    1              scan shift enable
-``test_mode``          in    1              test mode, bypasses reset
-                                            synchronizers
-``scan_in``            in    16             scan chain inputs
-``scan_out``           out   16             scan chain outputs
-=====================  ====  ======  =====  =================================
+======================  ====  ======  =====  =================================
+port                    dir   width   clock  function
+======================  ====  ======  =====  =================================
+``clk``                 in    1              core clock, 115 MHz
+``rst_n``               in    1              core reset, active low
+``key_in_valid``        in    1       clk    sifted key word valid
+``key_in_ready``        out   1       clk    decoder takes the word
+``key_in_data``         in    32      clk    sifted key word
+``syn_in_valid``        in    1       clk    answer word valid
+``syn_in_ready``        out   1       clk    decoder takes the word
+``syn_in_data``         in    32      clk    answer header or payload word
+``rvl_out_valid``       out   1       clk    request word valid
+``rvl_out_ready``       in    1       clk    peer takes the word
+``rvl_out_data``        out   32      clk    request word
+``key_out_valid``       out   1       clk    corrected key word valid
+``key_out_ready``       in    1       clk    privacy amplification takes it
+``key_out_last``        out   1       clk    marks the status word
+``key_out_data``        out   32      clk    key word or status word
+``hclk``                in    1              AHB clock, 50 MHz
+``hresetn``             in    1              AHB reset, active low
+``hsel`` .. ``hready``  in            hclk   AHB-Lite slave inputs
+``hrdata``              out   32      hclk   read data
+``hreadyout``           out   1       hclk   transfer done
+``hresp``               out   1       hclk   0 OKAY, 1 ERROR
+``irq``                 out   1       hclk   interrupt, active high level
+``scan_en``             in    1              scan shift enable
+``test_mode``           in    1              test mode, bypasses reset
+                                             synchronizers
+``scan_in``             in    16             scan chain inputs
+``scan_out``            out   16             scan chain outputs
+======================  ====  ======  =====  =================================
 
 The AHB inputs are ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``,
 ``hsize[2:0]``, ``hwdata[31:0]`` and ``hready``. In functional mode
@@ -91,7 +91,8 @@ when:
 * its address is not in the map below;
 * it writes a read-only register;
 * it reads or writes the schedule while a key block is active;
-* it writes the block-start bit while a key block is active;
+* it writes ``CONTROL`` with bit 0 set while a key block is active (a write
+  with bit 0 low does nothing);
 * the core is in reset (the core-reset flag is set), including a transfer that
   was waiting for the core when the flag was set.
 
@@ -105,50 +106,57 @@ at any time. Block start copies them into the working registers, which the
 decoder uses for the whole block. A write to a shadow register during a block
 therefore acts only from the next block.
 
-======  ===================  ====  ===========  ================================
-offset  name                 type  reset        contents
-======  ===================  ====  ===========  ================================
-0x000   ``ID``               RO    0x4A4C4450   block identifier
-0x004   ``CONTROL``          W     0            bit 0: block start (reads 0)
-0x008   ``STATUS``           RO    0            [0] block active, [1] block
-                                                failed, [31:16] positions
-                                                output in this block
-0x00C   ``IRQ_STATUS``       W1C   0            [0] word dropped, [1] block
-                                                done, [2] block failed
-0x010   ``IRQ_ENABLE``       RW    0            same bits as ``IRQ_STATUS``
-0x014   ``DROPPED``          RW    0            [15:0] dropped words,
-                                                saturating; any write clears
-0x018   ``REVEAL_ROUNDS``    RO    0            [19:0] reveal rounds pinned in
-                                                the current or last block,
-                                                the sum of the status words'
-                                                round fields
-0x01C   ``PASSED``           RO    0            [15:0] positions output as
-                                                passed in the current or last
-                                                block
-0x020   ``BLOCK_LENGTH``     RW    1            [15:0] N, 1 to 65,533
-0x024   ``PUNCTURED``        RW    0            [9:0] P, 0 to 512
-0x028   ``REVEAL_SIZE``      RW    8            [5:0] R, 1 to 32
-0x02C   ``MAGNITUDE``        RW    8            [4:0] M, 1 to 31
-0x030   ``OFFSET``           RW    1            [2:0] min-sum offset
-0x034   ``ITERATIONS``       RW    10           [3:0] iterations a step, 1 to
-                                                15
-0x038   ``REVEAL_ITERATIONS``RW    10           [3:0] iterations after a
-                                                round, 1 to 15
-0x03C   ``ROUND_LIMIT``      RW    4            [3:0] reveal rounds a position
-0x040   ``TIMEOUT``          RW    0x100000     [23:0] answer timeout, cycles
-                                                of clk
-0x044   ``RETRY_LIMIT``      RW    3            [3:0] syndrome request repeats
-0x048   ``SESSION``          RW    0            [6:0] session number
-0x800   ``SCHEDULE``         RW    none         512 words, entry i at 0x800 +
-                                                4i
-======  ===================  ====  ===========  ================================
+======  =====================  ====  ===========  ================================
+offset  name                   type  reset        contents
+======  =====================  ====  ===========  ================================
+0x000   ``ID``                 RO    0x4A4C4450   block identifier
+0x004   ``CONTROL``            W     0            bit 0: block start (reads 0)
+0x008   ``STATUS``             RO    0            [0] block active, [1] block
+                                                  failed, [31:16] status words
+                                                  accepted on ``key_out`` since
+                                                  block start, each counted at
+                                                  the clk edge that accepts it
+                                                  and held until the next block
+                                                  start
+0x00C   ``IRQ_STATUS``         W1C   0            [0] word dropped, [1] block
+                                                  done, [2] block failed
+0x010   ``IRQ_ENABLE``         RW    0            same bits as ``IRQ_STATUS``
+0x014   ``DROPPED``            RW    0            [15:0] dropped words,
+                                                  saturating; any write clears
+0x018   ``REVEAL_ROUNDS``      RO    0            [19:0] reveal rounds pinned in
+                                                  the current or last block,
+                                                  the sum of the status words'
+                                                  round fields
+0x01C   ``PASSED``             RO    0            [15:0] positions output as
+                                                  passed in the current or last
+                                                  block
+0x020   ``BLOCK_LENGTH``       RW    1            [15:0] N, 1 to 65,533
+0x024   ``PUNCTURED``          RW    0            [9:0] P, 0 to 512
+0x028   ``REVEAL_SIZE``        RW    8            [5:0] R, 1 to 32
+0x02C   ``MAGNITUDE``          RW    8            [4:0] M, 1 to 31
+0x030   ``OFFSET``             RW    1            [2:0] min-sum offset
+0x034   ``ITERATIONS``         RW    10           [3:0] iterations a step, 1 to
+                                                  15
+0x038   ``REVEAL_ITERATIONS``  RW    10           [3:0] iterations after a
+                                                  round, 1 to 15
+0x03C   ``ROUND_LIMIT``        RW    4            [3:0] reveal rounds a position
+0x040   ``TIMEOUT``            RW    0x100000     [23:0] answer timeout, cycles
+                                                  of clk
+0x044   ``RETRY_LIMIT``        RW    3            [3:0] syndrome request repeats
+0x048   ``SESSION``            RW    0            [6:0] session number
+0x800   ``SCHEDULE``           RW    none         512 words, entry i at 0x800 +
+                                                  4i
+======  =====================  ====  ===========  ================================
 
 Unused bits read as 0 and are ignored on write, except in the schedule, which
 stores all 32 bits. A value outside a field's stated range gives no defined
 decoding result. ``irq`` is the OR of the enabled ``IRQ_STATUS`` bits, passed
 to hclk through a two-flop synchronizer, so it follows the register by two to
 three hclk cycles. A block is active from the accepted block-start write until
-the status word of its last position has been accepted.
+the status word of its last position has been accepted. ``STATUS`` bit 1 is
+set at the clk edge that marks the block failed and ``IRQ_STATUS`` bit 2 at the
+next one, both before the block's first status word with cause 1, 2 or 3 is
+offered on ``key_out``.
 
 ``REVEAL_ROUNDS`` and ``PASSED`` move in the cycle after a status word is
 accepted on ``key_out``. The word's round field is added to ``REVEAL_ROUNDS``, and
@@ -189,8 +197,10 @@ Where requests meet
 * Reading ``IRQ_STATUS`` in the cycle that sets a bit returns the old value,
   and the bit is seen on the next read. A write-1-to-clear in the same cycle as
   a new event leaves the bit set.
-* ``DROPPED`` cleared in the same cycle as a drop counts that drop after the
-  clear, so it reads 1.
+* A dropped word is counted in ``DROPPED``, and sets ``IRQ_STATUS`` bit 0, at
+  the second clk edge after the one that takes it on ``syn_in``. A write that
+  clears ``DROPPED`` at that edge counts the drop after the clear, so the
+  register reads 1.
 * The counts move in the cycle after a status word is accepted. A read in the
   cycle of the acceptance or in the next one returns the old value, and the
   word is seen on the next read. Seen at the ports, a read returns the counts

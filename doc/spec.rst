@@ -153,8 +153,14 @@ Each bit of position t is in one row of t's, t+1's and t+2's row groups. Two
 wrong bits of t in one row of t's own groups cancel there, so t's verdict
 waits for the checks of t+1 and t+2. Position t is output after step t+2, as
 passed only if the rows of t, t+1 and t+2 all passed (at the last step, the
-rows of N and N+1 stand in for the later checks). Its 64 words stay in their
-posterior slot until then, because the slot is only reloaded for position t+8.
+rows of N and N+1 stand in for the later checks). Passed means that these rows
+match Alice's syndrome, and a passed position can still differ from Alice's
+key. Wrong bits of t can cancel in every one of these rows together with
+wrong bits of t+1 or t+2, and those show no earlier than in the rows of t+3.
+Some patterns of wrong bits within t alone show in no row at all, because
+t's 2,048 bits lie in only 1,152 rows. Position t's 64 words stay in their
+posterior slot until it is output, because the slot is only reloaded for
+position t+8.
 When a check fails after the last round, the positions still waiting for their
 verdict hold a bit in a failed row and are output as failed too (see *Failed
 block*).
@@ -406,10 +412,11 @@ AHB    ``hclk``  20 ns         40 ns       AHB-Lite slave, bridge front half,
                                            ``irq``
 =====  ========  ============  ==========  ====================================
 
-The clocks are asynchronous. An AHB transfer is captured on hclk and carried
-to the core by a four-phase request and acknowledge handshake through
-``sync_2ff`` synchronizers, with address, data and read data held stable
-while they are sampled. All registers live in the core domain.
+The clocks are asynchronous. In functional mode each clock runs at its
+functional period, at any phase to the other. An AHB transfer is captured on
+hclk and carried to the core by a four-phase request and acknowledge handshake
+through ``sync_2ff`` synchronizers, with address, data and read data held
+stable while they are sampled. All registers live in the core domain.
 
 ``rst_n`` resets the core domain. It is asserted asynchronously and released
 through ``reset_sync`` on clk. The core's synchronized reset is passed to the

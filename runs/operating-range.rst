@@ -61,7 +61,10 @@ at 0.8%, where the punctured bits cost more than the rounds give back. Every
 reveal round is paid in time, ``REVEAL_ITERATIONS`` x 2,400 = 24,000 cycles
 with a full window, so a position that needs one round takes about 48,000
 cycles against the 28,000 budget. From 1.4% on, most rounds are spent on
-positions that fail anyway. No passed position had a wrong bit.
+positions that fail anyway. No passed position had a wrong bit. That zero is
+this run's result and no guarantee, because a passed position's rows can match
+Alice's syndrome while some of its bits are wrong (*Jaufen-LDPC
+specification*, section *Window schedule*).
 
 Not covered
 -----------
