@@ -74,8 +74,12 @@ others     0
 =========  ======================================================
 
 ``rvl_out`` and ``syn_in`` carry requests and answers as the specification's
-link protocol gives them. ``syn_in_ready`` may drop for a few cycles while the
-window state memory is busy, but never waits for the decoding.
+link protocol gives them. ``syn_in_ready`` is high whenever the core is out of
+reset, because the window state memory takes each payload word in the cycle
+it arrives. A request counts as sent once it has moved on ``rvl_out``, so a
+peer that holds ``rvl_out_ready`` low holds back the answer timeout too.
+``rvl_out_valid`` can stay high after a failed block has ended, until the
+request offered there moves.
 
 AHB-Lite slave
 --------------
@@ -167,7 +171,7 @@ which two positions took one reveal round each and all passed ends with
 
 Software sequence for a key block: write the schedule, write the shadow
 registers, change ``SESSION`` if a core reset has happened since the last
-block, write ``CONTROL`` bit 0, then stream ``key_in`` and answer the requests.
+block (to a value that no unanswered request of an earlier session carries), write ``CONTROL`` bit 0, then stream ``key_in`` and answer the requests.
 Once the block has ended, ``REVEAL_ROUNDS`` and ``PASSED`` are read before the
 next block start.
 
@@ -193,7 +197,10 @@ Where requests meet
   oldest outstanding request only. A word that matches nothing is dropped and
   counted.
 * An answer that arrives after the timeout has ended its round is dropped and
-  counted, since its request is no longer outstanding.
+  counted, since its request is no longer outstanding. So is a late answer to
+  a request of an earlier block, whose word carries that block's number, and
+  an answer to a request that was still offered on ``rvl_out`` when its block
+  failed.
 * Reading ``IRQ_STATUS`` in the cycle that sets a bit returns the old value,
   and the bit is seen on the next read. A write-1-to-clear in the same cycle as
   a new event leaves the bit set.
@@ -239,6 +246,14 @@ reset          effect alone
 =============  ===============================================================
 
 Minimum lengths are 100 ns for ``rst_n`` and one hclk period for ``hresetn``.
+
+Changes in release 2.0
+----------------------
+
+A syndrome request carries the block number in bits [19:16], which release
+1.x sent as 0, and the peer echoes it in the header as before. A request
+counts as outstanding, and runs the timeout, only once it has moved on
+``rvl_out``. The registers are those of release 1.1.
 
 Changes in release 1.1
 ----------------------

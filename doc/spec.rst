@@ -229,9 +229,11 @@ matched by a wrong flip. The block is therefore marked failed. Position t
 keeps its own cause (1 or 2). Positions t-2 and t-1, whose verdicts waited for
 t's rows, and every position after t are output as failed with cause 3 and the hard decisions it holds at
 that moment. No further iterations, checks or requests are made for the block,
-and answers that still arrive are dropped. A request that was offered on
-``rvl_out`` before the block failed stays offered until it moves, as the link
-rule requires, and its answer is dropped too. Positions not yet loaded are still
+and answers that still arrive are dropped. A request that is still offered on
+``rvl_out`` when the block fails stays offered until it moves, as the link rule
+requires, even after the block has ended. It is abandoned: once it moves it is
+not outstanding, starts no count and is not sent again, its answer is dropped,
+and no other request is offered before it has moved. Positions not yet loaded are still
 taken from ``key_in``, so the upstream link never hangs, and go straight to
 the output in order. A position that was already loaded when the block failed
 goes out with its current posterior's hard decisions, one loaded later with its
@@ -277,16 +279,17 @@ field          bits        value
 =============  ==========  =======================================
 kind           [31]        0 syndrome request, 1 reveal request
 session        [30:24]     ``SESSION`` working register
-tag            [23:20]     request counter, bits [3:0]
-round          [19:16]     k for a reveal request, request counter
-                           bits [7:4] for a syndrome request
+tag            [23:20]     request counter, +1 for each request sent
+round          [19:16]     k for a reveal request, block number for a
+                           syndrome request
 position       [15:0]      sequence number of the position in the block
 =============  ==========  =======================================
 
-The request counter is eight bits wide. It counts one for each request and is
-reset only by a core reset. A request is sent, and outstanding, from the cycle
-it moves on ``rvl_out``. While it is still offered there it is neither, so it
-runs no timeout and no answer can match it.
+The tag is reset only by a core reset. The block number counts the block
+starts since the core reset, from 0 for the first block, and wraps at 16. A
+request is sent, and outstanding, from the clk edge at which it moves on
+``rvl_out``. While it is still offered there it is neither, so it runs no
+timeout and no answer can match it.
 
 A syndrome answer carries 12 words, word r holding the syndrome of row group
 r, bit i for row i. A reveal answer carries one revealed-values word.
@@ -295,26 +298,31 @@ Outstanding requests are kept in request order. The receiver expects a header
 whenever it is not inside a payload. A header is accepted only if it equals the
 oldest outstanding request word. Any other word, including a word that arrives
 with nothing outstanding, is dropped. Each dropped word increments the
-``DROPPED`` register and sets the dropped-word interrupt status. Because the
+``DROPPED`` register and sets the dropped-word interrupt status. The payload
+words of a dropped answer are matched as headers too, so one that happens to
+equal the oldest outstanding request word is taken as its header. Because the
 header holds the session, an answer to a request made before a core reset is
 dropped once software has changed ``SESSION``.
 
-Within a session the request counter tells the requests apart, including
-those of earlier blocks whose answers are still on their way. A syndrome
-request word recurs only 256 requests later, so a late syndrome answer can be
-taken for a later one only if that later request is for the same position and
-256 requests, or a multiple of 256, after its own. A reveal request carries
-only the counter's low four bits, but a late reveal answer is never taken for
-a later block's. A later block sends a reveal request only once the answers to
-its own syndrome requests have been accepted, and the peer answers in request
-order, so the late answer arrives before those answers, while no reveal
-request of that block is outstanding, and is dropped.
+Within a session, the tag tells apart the requests of one block and the block
+number those of the last 16 blocks. A late syndrome answer can therefore be
+taken for a later block's request only once 16 blocks, or a multiple of 16,
+have started since its own block, and only if its tag and position match as
+well. Inside its own block, a late answer to a request that was sent again can
+match a repeat of the same position 16 requests later. It then carries that
+position's syndrome, as the repeat's answer would, so it is taken in the
+repeat's place. A reveal request carries its round instead of the block number,
+but a late reveal answer is never taken for a later block's. A block sends a
+reveal request only once the answers to its own syndrome requests have been
+accepted, and the peer answers in request order, so the late answer arrives
+first, while no reveal request is outstanding, and is dropped.
 
-For example, block A sends eight syndrome requests (counter 0 to 7) and fails
-by timeout, and block B sends eight more (8 to 15) and fails the same way.
-Block C then asks for positions 0 to 2 with counter values 16 to 18, whose
-words differ from A's in bits [19:16]. When the peer's backlog arrives, A's and
-B's answers are dropped and counted, and C takes its own.
+For example, block A sends eight syndrome requests (tags 0 to 7) with
+``RETRY_LIMIT`` 0 and fails by timeout, and block B sends eight more (tags 8 to
+15) and fails the same way. Block C then asks for positions 0 to 2 with tags 0
+to 2, as A did, but with block number 2 where A's words carried 0. When the
+peer's backlog arrives, A's and B's answers are dropped and counted, and C
+takes its own.
 
 Syndrome slots
 ~~~~~~~~~~~~~~
@@ -324,9 +332,9 @@ slot is free, that is once the rows of position n-8 have been checked, so up
 to eight positions ahead of the oldest position whose rows are not yet
 checked. A slot is reserved
 before its request is sent, so ``syn_in`` is never stalled for lack of room.
-A reveal request is only sent with no syndrome request outstanding, and while
-it is outstanding no syndrome request is sent, so a reveal request is always
-alone.
+A reveal request is offered only when no syndrome request is outstanding or
+offered, and while it is offered or outstanding no syndrome request is
+offered, so a reveal request is always alone.
 
 Timeout and retry
 ~~~~~~~~~~~~~~~~~
@@ -334,23 +342,26 @@ Timeout and retry
 A counter runs while any request is outstanding and restarts when a request is
 sent to an empty queue, when a header is accepted and when requests are sent
 again. A peer that holds ``rvl_out_ready`` low therefore delays the count
-until it takes the request. Counting the restart as clk edge 0 (the edge at
-which the request moves, or the edge after the one that took the accepted
-header), a header taken on ``syn_in`` by edge ``TIMEOUT`` is accepted, and a
-later one is dropped. The header is matched in the cycle after it is taken,
-unless the last payload word of the previous answer is still waiting for the
-window state memory, which can hold it back for a few cycles. If no header is
-accepted by then, at edge ``TIMEOUT`` + 1:
+until it takes the request. The restart is clk edge 0: the edge at which the
+request moves, or the edge after the one that took the accepted header. A
+header is matched in the cycle after the edge that takes it on ``syn_in``, so
+one taken by edge ``TIMEOUT`` is accepted and a later one is dropped. The
+timeout covers only the wait for headers, so the peer must send an answer's
+payload words right behind its header. If no header is taken by edge
+``TIMEOUT``, at edge ``TIMEOUT`` + 1:
 
 * if the outstanding request is a reveal request, the round ends and the
   position is output as failed (cause 2);
 * otherwise every outstanding syndrome request is sent again, oldest first,
-  with new counter values, the first offered on ``rvl_out`` one edge later (or once a
-  request still offered there has moved). Its count restarts when it moves.
-  After ``RETRY_LIMIT`` such repeats without any accepted
-  header, the block is marked failed (cause 3 for every position whose
-  verdict is not yet complete). A step that is running stops at the end of a
-  row group.
+  with new tags. ``rvl_out_valid`` rises for the first repeat at edge
+  ``TIMEOUT`` + 2, or at the edge after a request still offered there has
+  moved, and the count restarts when that repeat moves. A timeout that comes
+  before every repeat has moved sends the outstanding requests again from the
+  oldest, and counts as another repeat. The timeout that follows the
+  ``RETRY_LIMIT``-th repeat without any accepted header (the first timeout when
+  ``RETRY_LIMIT`` is 0) marks the block failed, with cause 3 for every position
+  whose verdict is not yet complete. A step that is running stops at the end
+  of a row group.
 
 Edge pipeline
 -------------

@@ -57,8 +57,9 @@ module reveal_unit (
   logic [16:0] send_position;
   logic [16:0] limit_position;
   logic [16:0] released;
-  logic [7:0]  slot_tag [SLOTS];
-  logic [7:0]  tag;
+  logic [3:0]  slot_tag [SLOTS];
+  logic [3:0]  tag;
+  logic [3:0]  block_number;
   logic        reveal_pending;
   logic        reveal_outstanding;
   logic [3:0]  reveal_tag;
@@ -94,10 +95,11 @@ module reveal_unit (
   logic [31:0] reveal_word;
   logic [31:0] syndrome_word;
 
-  // A syndrome request carries the counter's high bits where a reveal request
-  // has its round, so that its word recurs only every 256 requests.
-  assign reveal_word = {1'b1, session, tag[3:0], reveal_round, reveal_position};
-  assign syndrome_word = {1'b0, session, tag[3:0], tag[7:4], send_position[15:0]};
+  // A syndrome request carries the block number where a reveal request has its
+  // round, so that a late answer from an earlier block matches no request of
+  // the next 15 blocks.
+  assign reveal_word = {1'b1, session, tag, reveal_round, reveal_position};
+  assign syndrome_word = {1'b0, session, tag, block_number, send_position[15:0]};
   assign request_word = launch_reveal ? reveal_word : syndrome_word;
 
   // A request goes only into an empty output register. rvl_out_ready then
@@ -115,12 +117,19 @@ module reveal_unit (
     end
   end
 
-  // Request counter, reset only by rst_n
+  // Tag and block number, reset only by rst_n
+  // The first block after the reset is block 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag <= '0;
-    end else if (launch) begin
-      tag <= tag + 8'd1;
+      block_number <= 4'hf;
+    end else begin
+      if (launch) begin
+        tag <= tag + 4'd1;
+      end
+      if (block_start) begin
+        block_number <= block_number + 4'd1;
+      end
     end
   end
 
@@ -187,11 +196,8 @@ module reveal_unit (
   logic [31:0] reveal_header;
   logic [31:0] syndrome_header;
 
-  logic [7:0]  head_tag;
-
-  assign head_tag = slot_tag[head_position[2:0]];
   assign reveal_header = {1'b1, session, reveal_tag, reveal_round, reveal_position};
-  assign syndrome_header = {1'b0, session, head_tag[3:0], head_tag[7:4], head_position[15:0]};
+  assign syndrome_header = {1'b0, session, slot_tag[head_position[2:0]], block_number, head_position[15:0]};
   assign expected_header = reveal_outstanding ? reveal_header : syndrome_header;
 
   // Sent requests
@@ -318,7 +324,7 @@ module reveal_unit (
       if (launch_reveal) begin
         reveal_pending <= 1'b0;
         reveal_outstanding <= 1'b1;
-        reveal_tag <= tag[3:0];
+        reveal_tag <= tag;
       end
 
       if (launch_syndrome) begin
