@@ -40,7 +40,7 @@ proc near {a b {tolerance 0.001}} {
     return [expr {abs($a - $b) <= $tolerance}]
 }
 
-# Outline: an L, the bounding core less its northeast quarter
+# Outline: an L, the bounding die less its northeast quarter, the core one ring inside
 set die_points [outline_points [[block] getDieAreaPolygon]]
 set core_points [outline_points [[block] getCoreAreaPolygon]]
 if {[catch {notch_corner [[block] getDieAreaPolygon]} die_corner] || [catch {notch_corner [[block] getCoreAreaPolygon]} core_corner]} {
@@ -60,12 +60,28 @@ if {[lsearch -exact $die_points [list $die_right $die_top]] >= 0} {
 if {[llength $die_points] == 6} {
     pass "die and core are L-shaped"
 }
-set half_width [expr {($core_right - $core_left) / 2}]
-set half_height [expr {($core_top - $core_bottom) / 2}]
-if {[near $core_notch_x [expr {$core_left + $half_width}] 0.01] && [near $core_notch_y [expr {$core_bottom + $half_height}] 0.01]} {
-    pass [format "notch is the northeast quarter of the bounding core (%.2f x %.2f um)" $half_width $half_height]
+set database_unit [expr {1.0 / [[block] getDefUnits]}]
+set half_width [expr {($die_right - $die_left) / 2}]
+set half_height [expr {($die_top - $die_bottom) / 2}]
+set middle_x [expr {$die_left + $half_width}]
+set middle_y [expr {$die_bottom + $half_height}]
+if {[near $notch_x $middle_x $database_unit] && [near $notch_y $middle_y $database_unit]} {
+    pass [format "notch is the northeast quarter of the bounding die (%.2f x %.2f um)" $half_width $half_height]
 } else {
-    fail "notch corner ($core_notch_x, $core_notch_y) is not at the middle of the bounding core"
+    fail [format "die notch corner (%.3f, %.3f) is not at the middle of the bounding die (%.3f, %.3f)" $notch_x $notch_y $middle_x $middle_y]
+}
+# The ring is measured at the south-west corner and must be the same on the other edges
+set ring_x [expr {$core_left - $die_left}]
+set ring_y [expr {$core_bottom - $die_bottom}]
+if {![near [expr {$die_right - $core_right}] $ring_x $database_unit] || ![near [expr {$die_top - $core_top}] $ring_y $database_unit]} {
+    fail [format "die ring is %.2f / %.2f um west and east, %.2f / %.2f um south and north" \
+        $ring_x [expr {$die_right - $core_right}] $ring_y [expr {$die_top - $core_top}]]
+}
+if {[near $core_notch_x [expr {$notch_x - $ring_x}] $database_unit] && [near $core_notch_y [expr {$notch_y - $ring_y}] $database_unit]} {
+    pass [format "core notch (%.2f, %.2f) is the die notch moved in by the %.2f x %.2f um ring" $core_notch_x $core_notch_y $ring_x $ring_y]
+} else {
+    fail [format "core notch corner (%.3f, %.3f) is not the die notch (%.3f, %.3f) moved in by the %.2f x %.2f um ring" \
+        $core_notch_x $core_notch_y $notch_x $notch_y $ring_x $ring_y]
 }
 foreach {arm height} [list south [format %.2f [expr {$core_notch_y - $core_bottom}]] north [format %.2f [expr {$core_top - $core_notch_y}]]] {
     if {$height < $floorplan(min_arm_height)} {
@@ -110,7 +126,7 @@ foreach inst [[block] getInsts] {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { fail "$name is not fixed" }
     lassign $box x0 y0 x1 y1
     if {$x0 < $core_left || $y0 < $core_bottom || $x1 > $core_right || $y1 > $core_top
-            || [overlaps $box [list $notch_x $notch_y $die_right $die_top]]} {
+            || [overlaps $box [list $core_notch_x $core_notch_y $die_right $die_top]]} {
         fail "$name lies outside the core"
     }
 }
@@ -243,6 +259,45 @@ if {[llength $intruders]} {
     fail "[llength $intruders] cells inside a keep-out or the notch: [lrange $intruders 0 4]"
 } else {
     pass "no cell within $macros(keepout) um of an SRAM or in the notch"
+}
+set crowded {}
+dict for {name box} $sram_boxes {
+    lassign $box x0 y0 x1 y1
+    set halo [list [expr {$x0 - $macros(keepout)}] [expr {$y0 - $macros(keepout)}] [expr {$x1 + $macros(keepout)}] [expr {$y1 + $macros(keepout)}]]
+    if {[overlaps $halo [list $core_notch_x $core_notch_y $die_right $die_top]]} { lappend crowded $name }
+}
+if {[llength $crowded]} {
+    fail "[llength $crowded] SRAM keep-outs reach the core's notch: $crowded"
+} else {
+    pass "every SRAM keep-out clears the core's notch"
+}
+
+# The die's northeast quarter belongs to the privacy amplification engine
+set quarter [list $middle_x $middle_y $die_right $die_top]
+set trespassers {}
+foreach bterm [[block] getBTerms] {
+    foreach pin [$bterm getBPins] {
+        foreach shape [$pin getBoxes] {
+            if {[overlaps [box_of $shape] $quarter]} { dict lappend trespassers "pin shapes" [$bterm getName] }
+        }
+    }
+}
+foreach net [[block] getNets] {
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[overlaps [box_of $shape] $quarter]} { dict lappend trespassers "[$net getName] shapes" [$net getName] }
+        }
+    }
+}
+foreach inst [[block] getInsts] {
+    if {[$inst isPlaced] && [overlaps [box_of $inst] $quarter]} { dict lappend trespassers instances [$inst getName] }
+}
+if {[dict size $trespassers]} {
+    set counts [lmap kind [dict keys $trespassers] { format "%d %s" [llength [dict get $trespassers $kind]] $kind }]
+    set named [lrange [lsort -unique [concat {*}[dict values $trespassers]]] 0 4]
+    fail [format "the die's northeast quarter from (%.2f, %.2f) um holds %s: %s" $middle_x $middle_y [join $counts {, }] $named]
+} else {
+    pass [format "no pin, supply shape or instance in the die's northeast quarter from (%.2f, %.2f) um" $middle_x $middle_y]
 }
 
 # Pin sides
