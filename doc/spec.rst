@@ -454,17 +454,19 @@ Floorplan and clocking
 ----------------------
 
 The die is an L, the bounding rectangle less its northeast quarter, where the
-privacy amplification engine sits. Utilization, counted as standard cells plus
-macros over the L's core area, starts at 52%. The posterior column sits at the
-east end of the south arm and the message column at the west of the north arm,
-each two pairs of macros whose pin edges face a shared channel. In the message
-column a pair holds the same bit half of bank 0 and bank 1, so their read data
-pins face each other and the bank mux sits between them. Read data registers,
-write registers and the bank mux are placed in the channels. The shifters sit
-between the posterior channels and the lanes, and the lanes at the inner
-corner between both stores. The two 512x32 macros sit on the south edge in
-the west half. Link pins, clk and rst_n are on the west edge, ``key_out`` on
-the notch's edges, and AHB, ``irq`` and test pins on the south edge.
+privacy amplification engine sits. The core lies one die ring inside the die
+on every edge, the notch's two edges included. Utilization, counted as
+standard cells plus macros over the L's core area, starts at 52%. The
+posterior column sits at the east end of the south arm and the message column
+at the west of the north arm, each two pairs of macros whose pin edges face a
+shared channel. In the message column a pair holds the same bit half of bank 0
+and bank 1, so their read data pins face each other and the bank mux sits
+between them. Read data registers, write registers and the bank mux are placed
+in the channels. The shifters sit between the posterior channels and the
+lanes, and the lanes at the inner corner between both stores. The two 512x32
+macros sit on the south edge in the west half. Link pins, clk and rst_n are on
+the west edge, ``key_out`` on the notch's edges, and AHB, ``irq`` and test
+pins on the south edge.
 
 The SRAM read data arrives 6.4 to 6.7 ns after the clock at the slow corner,
 so the read data register sits at the macro pins with only the bank mux in
@@ -824,11 +826,19 @@ this.
 Outline
 ~~~~~~~
 
-The outline is fixed at RTL freeze, and every configuration's floorplan now
-reads the L's corners from ``flow/outline.tcl`` (1.0's, to the database
-unit) instead of sizing them from the netlist. The floorplan stops when the
-netlist's utilization on that outline (cells and macros over the L's core)
-leaves 51% to 53%, since a netlist outside that band no longer fits the
-outline as planned. 1.0's netlist gives 51.9% there. The derivative's
-netlist, with the same synthesis, gives about the same, and the spares add
-0.3 points after the floorplan.
+The bounding rectangle is fixed at RTL freeze (1.0's, to the database unit),
+and every configuration's floorplan reads the L's corners from
+``flow/outline.tcl`` instead of sizing them from the netlist. The die's notch
+corner is the middle of the bounding die, (1,261.92, 1,171.80) um, and the
+core's is that corner moved in by the die ring of 9.60 um in x and 11.34 um
+in y, (1,252.32, 1,160.46) um. 1.0's outline had the core's notch at the
+middle of the bounding core instead, with the ring drawn round it, so that
+its die reached into the engine's quarter.
+
+The floorplan stops when the netlist's utilization on the outline (cells and
+macros over the L's core) leaves 51% to 53%, since a netlist outside that
+band no longer fits the outline as planned. 1.0's netlist gave 51.9% on 1.0's
+outline. The netlist of the present RTL, with 1.1's repairs folded in, gave
+52.0% there and gives 52.3% on the mended outline (run record *Outline notch
+at the die's quarter*). The derivative's spares add 0.3 points after the
+floorplan.

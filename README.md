@@ -61,10 +61,18 @@ locked limits (die_area_um2, the bounding rectangle of the L die):
 | outline | value |
 |---|---|
 | bounding core, width x height | 2,504.64 x 2,320.92 um |
-| L core area | 4,359,801.8 um2 |
+| core notch corner | (1,252.32, 1,160.46) um |
+| L core area | 4,334,351.2 um2 |
 | die, width x height | 2,523.84 x 2,343.60 um |
-| L die area | 4,461,604.2 um2 |
-| utilization at the floorplan (cells and macros over the L core) | 51.9% |
+| die notch corner, the middle of the die | (1,261.92, 1,171.80) um |
+| L die area | 4,436,153.6 um2 |
+| utilization at the floorplan (cells and macros over the L core) | 52.3% |
+
+The notch corners, areas and utilization are those of the floorplan run on
+branch outline at 6e9b323, whose netlist comes from the RTL with 1.1's
+repairs folded in (run record *Outline notch at the die's quarter*). The
+earlier outline put the die's notch 9.60 um east and 11.34 um north of the
+die's middle, and 1.0's netlist gave 51.9% on its core.
 
 Targets against the release run of 1.0 (RTL 412e6f3, `make signoff
 RECORD=1` at eacf5a7) unless the source says otherwise:
