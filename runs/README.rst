@@ -546,3 +546,16 @@ standard-cell area without the macros.
      -
      - 0
      -
+   * - :doc:`outline`
+     - 6e9b323 on branch outline
+     - placement; check-floorplan passed, early check PARTIAL with nothing failed
+     - +0.253
+     - 0.000
+     - -0.649
+     -
+     -
+     -
+     -
+     -
+     -
+     - 969,987
