@@ -221,8 +221,9 @@ When position t fails its check, reveal round k (k = 1, 2, ...) covers entries
 Failed block
 ~~~~~~~~~~~~
 
-Once a check has failed after the last round, the decoder cannot rely on the
-rest of the block. Position t's columns are final with at least one wrong bit
+Once a position has failed (cause 1 after its last round or with no entry
+left, or cause 2 by a reveal timeout), the decoder cannot rely on the rest of
+the block. Position t's columns are final with at least one wrong bit
 among t-2, t-1 and t, and those bits sit in rows of the following positions,
 where they would either spend every reveal round of a correct position or be
 matched by a wrong flip. The block is therefore marked failed. Position t
@@ -554,6 +555,10 @@ TopMetal2.
 Release 1.1 ECO
 ---------------
 
+From release 2.0 the block counts stand in the RTL, and the block is laid out
+whole. This section gives how release 1.1 itself was built, which the
+Makefile of commit 1ac7030 still does (``make eco-signoff``).
+
 Release 1.1 (*Block counts*) is built as an ECO on the routed database of
 release 1.0, so that the placement, clock tree and routing that 1.0 signed off
 stay as they are. The 1.0 RTL, testbench and flow scripts are kept, and
@@ -619,6 +624,10 @@ figure             bound  derivation
 
 Low-power derivative (release 1.2)
 ----------------------------------
+
+This derivative is built from the sources of commit 1ac7030 (``make
+lp-signoff``). It sits on release 1.0's outline and has not been carried over
+to release 2.0's sources or outline.
 
 Release 1.2 is a new implementation of 1.1's function that chip integration
 can drop in where 1.1 sat, with less power and with spare cells for
