@@ -31,7 +31,7 @@ SETTINGS += flow/settings_lp.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/scan.tcl flow/spares.tcl flow/spare_mix.tcl
 CTS_SCRIPTS := flow/clock_lp.tcl flow/clock_branches.tcl flow/clock_leaves.tcl
 CLOCK_TUNE_SCRIPTS := flow/clock_tune_lp.tcl flow/clock_branches.tcl flow/clock_leaves.tcl
-ECO_ROUTE_SCRIPT := flow/eco_route_lp.tcl
+ECO_ROUTE_SCRIPT := flow/eco_route.tcl
 else
 PLACE_SCRIPTS := flow/place.tcl flow/scan.tcl
 CTS_SCRIPTS := flow/clock.tcl flow/clock_branches.tcl

@@ -525,3 +525,106 @@ to LP-4 are the findings of the plan's own review, carried forward.
        rounds took the latest register to 0.29 ns after the median.
      - the tuned stage's sink groups and check-layout's skew in the
        release run (0.481 ns at slow, pass)
+
+Release 2.0
+-----------
+
+The repairs of release 2.0 change the link protocol, so they were reviewed
+like the plan, from the specification and the interface alone, by one
+reviewer with no part in them. The cases worked were stalls on ``rvl_out`` at
+the first request, at repeats, at a reveal request, at a block's failure and
+across a block start, late answers across one, two and many blocks, retries
+with ``RETRY_LIMIT`` up to 15, a core reset in between, answers that arrive
+while the newest request is still offered, and payload words that equal a
+request word. The first draft of the repair carried the high four bits of an
+eight-bit request counter in a syndrome request's round field. V-1 is the
+fault the review showed in it, and the design changed as its row says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V-1
+     - With an eight-bit counter a failed block spends up to 8 x
+       (``RETRY_LIMIT`` + 1) counter values. At ``RETRY_LIMIT`` 15, block A
+       uses 0 to 127 and block B 128 to 255, and block C's requests are
+       then A's word for word. When A's backlog arrives during C, C takes
+       A's syndromes (at the default limit of 3 the ninth block does).
+     - high
+     - A syndrome request carries the block number (block starts since the
+       core reset, mod 16) in bits [19:16], and the tag stays the 4-bit
+       request counter. A late answer can be mistaken only once 16 blocks
+       have started since its own, whatever the retry limit. A match with a
+       repeat inside its own block carries the same position's syndrome and
+       does no harm. The specification states both (*Link protocol*).
+     - ``stalled_link``, whose third block follows two failed ones
+   * - V-2
+     - The payload words of a dropped answer are matched as headers. With
+       ``SESSION`` 0, block number 0, tag 0 and position 0 the request word
+       is 0x00000000, and a late reveal answer whose revealed bits are all 0
+       carries that word as its payload.
+     - medium
+     - None in the design: the link has no framing that tells a payload
+       word from a header. The specification says that a payload word equal
+       to the oldest outstanding request word is taken as its header.
+     - not covered
+   * - V-3
+     - A request still offered when its block fails moves after the block
+       has ended, or in the next block. Read literally, "sent from the cycle
+       it moves" made it the next block's oldest outstanding request.
+     - medium
+     - The specification calls it abandoned. Once it moves it is not
+       outstanding, starts no count and is not sent again, its answer is
+       dropped, and no other request is offered before it has moved. The
+       design does so already, since the next block's queue starts empty
+       and a request is loaded only into an empty output register.
+     - ``stalled_link`` (the reveal request held past its block's end)
+   * - V-4
+     - "A reveal request is only sent with no syndrome request outstanding"
+       allowed a reveal request queued behind a syndrome request that was
+       still offered, and both outstanding at a timeout.
+     - medium
+     - A reveal request is offered only when no syndrome request is
+       outstanding or offered, and no syndrome request is offered while a
+       reveal request is offered or outstanding.
+     - the bench's alone check in every run
+   * - V-5
+     - A timeout that comes while repeats are still waiting to move was not
+       defined.
+     - medium
+     - Such a timeout sends the outstanding requests again from the oldest
+       and counts as another repeat. Requests take their tag when they are
+       offered, so no tag is skipped.
+     - not covered by a run of its own
+   * - V-6
+     - The edges were not exact: which edge a header must be taken by, at
+       which edge the first repeat is offered, whether the block fails at
+       the timeout after the last repeat, and whether the timeout covers a
+       payload.
+     - low
+     - The specification gives them: a header taken by edge ``TIMEOUT``
+       is accepted, the first repeat's valid rises at edge ``TIMEOUT`` + 2,
+       the timeout after the ``RETRY_LIMIT``-th repeat fails the block, and
+       the timeout covers only the wait for headers.
+     - ``stalled_link`` (headers at ``TIMEOUT`` and ``TIMEOUT`` + 1 edges
+       after the move)
+   * - V-7
+     - *Failed block* began with a check failed after the last round, which
+       left a reveal timeout (cause 2) unclear.
+     - low
+     - It now names causes 1 and 2.
+     - ``reveal_timeout``
+   * - V-8
+     - The first full run of 2.0 stopped in its first ECO round: repair_antennas
+       met a standing diode's name (the crash of LP-13) in the block's own
+       flow.
+     - high
+     - The block's ECO route renames the diodes as the database is read, as
+       the derivative's did, and the derivative's copy of the script is
+       gone.
+     - the ECO rounds of the 2.0 build

@@ -288,13 +288,12 @@ patches were tried one by one on the bench as it stands.
      - ``link_faults``
      - no ``key_out`` word within the watchdog
 
-Release 1.1
------------
+Block counts
+------------
 
-Release 1.1 runs the same bench with ``eco/reveal_counts/bench.patch`` applied
-(``make eco-source``, ``make eco-bench``). The model writes ``counts.hex``
-(``REVEAL_ROUNDS``, then ``PASSED``) for every block, and the bench adds these
-checks to the runs above:
+The block counts of release 1.1 are checked in the runs above. The model
+writes ``counts.hex`` (``REVEAL_ROUNDS``, then ``PASSED``) for every block,
+and the bench makes these checks:
 
 .. list-table::
    :header-rows: 1
@@ -304,11 +303,11 @@ checks to the runs above:
      - drives
      - checks
    * - every run
-     - as in 1.0
+     - as above
      - At each block end both counts equal ``counts.hex``, or for a block cut
        short, the counts of the status words the bench expects.
    * - ``workload``, ``reveal``
-     - as in 1.0; ``reveal`` then runs case ``reveal_carry`` (N = 8, R = 2,
+     - as above; ``reveal`` then runs case ``reveal_carry`` (N = 8, R = 2,
        ``ROUND_LIMIT`` 15, one iteration a step and one after a round,
        ``key_out_ready`` at 60%)
      - Both counts read back to back while each position's words go out,
@@ -319,7 +318,7 @@ checks to the runs above:
        reveal requests, cause-3 positions included. The figure line is
        followed by a line that states it is within 28,000.
    * - ``reveal_timeout``
-     - as in 1.0, then case ``second_round_timeout``: round 1 of position 3
+     - as above, then case ``second_round_timeout``: round 1 of position 3
        answered, round 2 withheld
      - A position that times out in round k reports k-1 rounds, and position
        2 keeps its round with cause 3. Counts 6 and 1 at the block end.
@@ -328,7 +327,7 @@ checks to the runs above:
      - Both read 0 after power-on. Writes get ERROR and change nothing. The
        unmapped addresses tried are now 0x04C and 0x0FC.
    * - ``core_reset``
-     - as in 1.0, then case ``lane_magnitude`` until position 0 (three
+     - as above, then case ``lane_magnitude`` until position 0 (three
        rounds) is out, ``rst_n`` alone again, and ``lane_magnitude`` once
        more
      - Both counts read 0 after each reset, first in the first hclk cycle
@@ -339,8 +338,8 @@ checks to the runs above:
      - After every other release the first address phase reads both counts,
        within the bounds, and the block-end counts equal the model's.
 
-The faults of the counts are planted in the patched copy by ``make eco-fault``
-and listed in ``signoff/reveal_counts_faults.toml``:
+The faults of the counts are planted like the others and listed in
+``signoff/faults.toml``:
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +361,8 @@ and listed in ``signoff/reveal_counts_faults.toml``:
 Release 1.2
 -----------
 
-Release 1.2 changes no RTL and no test: its sign-off runs 1.1's bench,
+These checks belong to the derivative's build at commit 1ac7030, which is
+outside this build. Release 1.2 changes no RTL and no test: its sign-off runs 1.1's bench,
 coverage, mutants and planted faults on 1.1's patched sources. What is new
 is checked on the layout, by sign-off and by these own checks:
 

@@ -9,6 +9,28 @@
 source flow/lib.tcl
 source flow/report.tcl
 set target_stage $::env(ECO_TO)
+
+# Antenna diodes renamed as the database is read
+# repair_antennas names its diodes ANTENNA_<n> from a count of those in use, not from the names
+# that stand. The drive step removes the diodes of a net that a new buffer splits, which leaves
+# gaps in the numbering, so a new name can meet a standing diode and the repair stops on a
+# segmentation fault. Renaming them once the router has read the design does not serve, because
+# the router keeps the old names and their pins lose access (DRT-1231). Each round therefore
+# renames the diodes it starts from, antenna_<round>_<n>, the same in every attempt of the round.
+proc rename_diodes {args} {
+    global target_stage
+    set renamed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> index]} {
+            if {![$inst rename antenna_${target_stage}_$index]} {
+                error "diode [$inst getName] cannot take the name antenna_${target_stage}_$index"
+            }
+            incr renamed
+        }
+    }
+    puts "$renamed antenna diodes renamed antenna_${target_stage}_<n> as the database was read"
+}
+trace add execution read_db leave rename_diodes
 load_stage ${target_stage}.unrouted
 
 set blocked_file $build_dir/${target_stage}.blocked_pins
