@@ -44,6 +44,7 @@ class Block:
     bob: np.ndarray
     withhold: int = 0
     timeout: int = TIMEOUT_DEFAULT
+    retry_limit: int = RETRY_LIMIT
     result: tuple = field(default=None, repr=False)
 
     def run(self, plain_final=False, whole_round=False, params=None):
@@ -202,6 +203,25 @@ LANE_MAGNITUDE_QBER = 0.025
 LANE_MAGNITUDE_SEED = 20
 LANE_MAGNITUDE_LANE = 20
 
+# The peer holds rvl_out_ready low for longer than TIMEOUT before it takes a
+# request, which must not fail the block (run stalled_link)
+SYNDROME_STALL = Params(n=3, punctured=0, reveal_size=8, magnitude=8, offset=1,
+                        iterations=1, reveal_iterations=1, round_limit=2, session=0x16)
+SYNDROME_STALL_SEED = 1
+SYNDROME_STALL_TIMEOUT = 195
+
+REVEAL_STALL = Params(n=1, punctured=64, reveal_size=32, magnitude=8, offset=1,
+                      iterations=1, reveal_iterations=3, round_limit=15, session=0x6B)
+REVEAL_STALL_QBER = 0.005
+REVEAL_STALL_SEED = 3
+REVEAL_STALL_TIMEOUT = 316
+
+# Third block of a session whose first two failed with answers still on their way
+LATE_ANSWER = Params(n=1, punctured=0, reveal_size=8, magnitude=8, offset=1,
+                     iterations=1, reveal_iterations=1, round_limit=2, session=0x18)
+LATE_ANSWER_SEED = 1
+LATE_ANSWER_OTHER_SEED = 2
+
 
 def workload_blocks(seed=WORKLOAD_SEED):
     return [plain_block(seed, WORKLOAD, WORKLOAD_QBER)]
@@ -279,6 +299,25 @@ def lane_magnitude_blocks(seed=LANE_MAGNITUDE_SEED):
 # every bit of the magnitude that one lane writes, as model.decode's own
 # switches do for other rules. model/find_lane_case.py searches blocks with
 # them.
+
+def syndrome_stall_blocks(seed=SYNDROME_STALL_SEED):
+    block = plain_block(seed, SYNDROME_STALL, 0.0)
+    block.timeout = SYNDROME_STALL_TIMEOUT
+    block.retry_limit = 0
+    return [block]
+
+
+def reveal_stall_blocks(seed=REVEAL_STALL_SEED):
+    # The same block twice, the second time with its reveal answer withheld
+    answered = plain_block(seed, REVEAL_STALL, REVEAL_STALL_QBER)
+    answered.timeout = REVEAL_STALL_TIMEOUT
+    withheld = replace(answered, withhold=1, result=None)
+    return [answered, withheld]
+
+
+def late_answer_blocks(seed=LATE_ANSWER_SEED):
+    return [plain_block(seed, LATE_ANSWER, 0.0)]
+
 
 def faulty_group_update(lane, bit=1, stuck=0):
     """model.group_update with one bit of lane's new c2v magnitude stuck.
@@ -537,6 +576,42 @@ def shows_lane_magnitude(blocks):
            + "; ".join(notes)
 
 
+def shows_syndrome_stall(blocks):
+    block = blocks[0]
+    require(all_passed(block) and not block.result[1], "syndrome_stall needs a reveal")
+    require(not (block.alice ^ block.bob).any(), "syndrome_stall has channel errors")
+    require(block.params.n + 2 <= 8, "not every syndrome request fits the slots at block start")
+    return summary(block.trace)
+
+
+def shows_reveal_stall(blocks):
+    answered, withheld = blocks
+    require(answered.params.n == 1 and len(answered.result[1]) == 1, "not one reveal request for N = 1")
+    first = answered.trace[0]
+    require(first["first_check"] is False and first["rounds"] == 1
+            and first["cause"] == model.CAUSE_NONE,
+            "position 0 does not pass after one round")
+    failed = withheld.trace[0]
+    require(failed["cause"] == model.CAUSE_TIMEOUT and failed["rounds"] == 0,
+            "withheld round does not end in cause 2")
+    return f"{summary(answered.trace)} | withheld: {summary(withheld.trace)}"
+
+
+def shows_late_answer(blocks):
+    block = blocks[0]
+    require(all_passed(block) and not block.result[1], "late_answer needs a reveal")
+    require(not (block.alice ^ block.bob).any(), "late_answer has channel errors")
+    # Decoded against another key's syndrome, as when a late answer is taken
+    # for its own, position 0 must fail
+    rng = random.Random(LATE_ANSWER_OTHER_SEED)
+    other = model.encode(random_key(rng, block.params.n))
+    output, _, trace = model.decode(block.params, block.schedule, block.bob, other,
+                                    lambda position, round_number: 0)
+    require(trace[0]["cause"] == model.CAUSE_ROUNDS,
+            "another key's syndrome does not fail position 0")
+    return f"{summary(block.trace)}; against another key's syndrome: {summary(trace)}"
+
+
 CASE_LIST = [
     ("workload", workload_blocks, shows_workload),
     ("reveal", reveal_blocks, shows_reveal),
@@ -549,6 +624,9 @@ CASE_LIST = [
     ("final_columns", final_blocks, shows_final),
     ("check_three", check_three_blocks, shows_check_three),
     ("lane_magnitude", lane_magnitude_blocks, shows_lane_magnitude),
+    ("syndrome_stall", syndrome_stall_blocks, shows_syndrome_stall),
+    ("reveal_stall", reveal_stall_blocks, shows_reveal_stall),
+    ("late_answer", late_answer_blocks, shows_late_answer),
 ]
 
 
@@ -572,7 +650,7 @@ def params_words(block, reveals, output):
     p = block.params
     words = [p.n, p.punctured, p.reveal_size, p.magnitude, p.offset, p.iterations,
              p.reveal_iterations, p.round_limit, p.session, len(reveals),
-             block.timeout, RETRY_LIMIT, len(output), block.withhold]
+             block.timeout, block.retry_limit, len(output), block.withhold]
     return words + [0] * (32 - len(words))
 
 
