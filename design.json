@@ -65,7 +65,8 @@
       "+test=reset_sweep +seed=8",
       "+test=short_blocks +seed=9",
       "+test=final_columns +seed=10",
-      "+test=lane_magnitude +seed=11"
+      "+test=lane_magnitude +seed=11",
+      "+test=stalled_link +seed=12"
     ]
   },
   "spec": "doc/spec.rst",
