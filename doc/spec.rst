@@ -153,8 +153,14 @@ Each bit of position t is in one row of t's, t+1's and t+2's row groups. Two
 wrong bits of t in one row of t's own groups cancel there, so t's verdict
 waits for the checks of t+1 and t+2. Position t is output after step t+2, as
 passed only if the rows of t, t+1 and t+2 all passed (at the last step, the
-rows of N and N+1 stand in for the later checks). Its 64 words stay in their
-posterior slot until then, because the slot is only reloaded for position t+8.
+rows of N and N+1 stand in for the later checks). Passed means that these rows
+match Alice's syndrome, and a passed position can still differ from Alice's
+key. Wrong bits of t can cancel in every one of these rows together with
+wrong bits of t+1 or t+2, and those show no earlier than in the rows of t+3.
+Some patterns of wrong bits within t alone show in no row at all, because
+t's 2,048 bits lie in only 1,152 rows. Position t's 64 words stay in their
+posterior slot until it is output, because the slot is only reloaded for
+position t+8.
 When a check fails after the last round, the positions still waiting for their
 verdict hold a bit in a failed row and are output as failed too (see *Failed
 block*).
@@ -215,15 +221,20 @@ When position t fails its check, reveal round k (k = 1, 2, ...) covers entries
 Failed block
 ~~~~~~~~~~~~
 
-Once a check has failed after the last round, the decoder cannot rely on the
-rest of the block. Position t's columns are final with at least one wrong bit
+Once a position has failed (cause 1 after its last round or with no entry
+left, or cause 2 by a reveal timeout), the decoder cannot rely on the rest of
+the block. Position t's columns are final with at least one wrong bit
 among t-2, t-1 and t, and those bits sit in rows of the following positions,
 where they would either spend every reveal round of a correct position or be
 matched by a wrong flip. The block is therefore marked failed. Position t
 keeps its own cause (1 or 2). Positions t-2 and t-1, whose verdicts waited for
 t's rows, and every position after t are output as failed with cause 3 and the hard decisions it holds at
 that moment. No further iterations, checks or requests are made for the block,
-and answers that still arrive are dropped. Positions not yet loaded are still
+and answers that still arrive are dropped. A request that is still offered on
+``rvl_out`` when the block fails stays offered until it moves, as the link rule
+requires, even after the block has ended. It is abandoned: once it moves it is
+not outstanding, starts no count and is not sent again, its answer is dropped,
+and no other request is offered before it has moved. Positions not yet loaded are still
 taken from ``key_in``, so the upstream link never hangs, and go straight to
 the output in order. A position that was already loaded when the block failed
 goes out with its current posterior's hard decisions, one loaded later with its
@@ -270,9 +281,16 @@ field          bits        value
 kind           [31]        0 syndrome request, 1 reveal request
 session        [30:24]     ``SESSION`` working register
 tag            [23:20]     request counter, +1 for each request sent
-round          [19:16]     k for a reveal request, 0 for a syndrome
+round          [19:16]     k for a reveal request, block number for a
+                           syndrome request
 position       [15:0]      sequence number of the position in the block
 =============  ==========  =======================================
+
+The tag is reset only by a core reset. The block number counts the block
+starts since the core reset, from 0 for the first block, and wraps at 16. A
+request is sent, and outstanding, from the clk edge at which it moves on
+``rvl_out``. While it is still offered there it is neither, so it runs no
+timeout and no answer can match it.
 
 A syndrome answer carries 12 words, word r holding the syndrome of row group
 r, bit i for row i. A reveal answer carries one revealed-values word.
@@ -281,10 +299,31 @@ Outstanding requests are kept in request order. The receiver expects a header
 whenever it is not inside a payload. A header is accepted only if it equals the
 oldest outstanding request word. Any other word, including a word that arrives
 with nothing outstanding, is dropped. Each dropped word increments the
-``DROPPED`` register and sets the dropped-word interrupt status. Because the
+``DROPPED`` register and sets the dropped-word interrupt status. The payload
+words of a dropped answer are matched as headers too, so one that happens to
+equal the oldest outstanding request word is taken as its header. Because the
 header holds the session, an answer to a request made before a core reset is
-dropped once software has changed ``SESSION``. The tag is reset only by a core
-reset and tells apart the requests of one session.
+dropped once software has changed ``SESSION``.
+
+Within a session, the tag tells apart the requests of one block and the block
+number those of the last 16 blocks. A late syndrome answer can therefore be
+taken for a later block's request only once 16 blocks, or a multiple of 16,
+have started since its own block, and only if its tag and position match as
+well. Inside its own block, a late answer to a request that was sent again can
+match a repeat of the same position 16 requests later. It then carries that
+position's syndrome, as the repeat's answer would, so it is taken in the
+repeat's place. A reveal request carries its round instead of the block number,
+but a late reveal answer is never taken for a later block's. A block sends a
+reveal request only once the answers to its own syndrome requests have been
+accepted, and the peer answers in request order, so the late answer arrives
+first, while no reveal request is outstanding, and is dropped.
+
+For example, block A sends eight syndrome requests (tags 0 to 7) with
+``RETRY_LIMIT`` 0 and fails by timeout, and block B sends eight more (tags 8 to
+15) and fails the same way. Block C then asks for positions 0 to 2 with tags 0
+to 2, as A did, but with block number 2 where A's words carried 0. When the
+peer's backlog arrives, A's and B's answers are dropped and counted, and C
+takes its own.
 
 Syndrome slots
 ~~~~~~~~~~~~~~
@@ -294,24 +333,36 @@ slot is free, that is once the rows of position n-8 have been checked, so up
 to eight positions ahead of the oldest position whose rows are not yet
 checked. A slot is reserved
 before its request is sent, so ``syn_in`` is never stalled for lack of room.
-A reveal request is only sent with no syndrome request outstanding, and while
-it is outstanding no syndrome request is sent, so a reveal request is always
-alone.
+A reveal request is offered only when no syndrome request is outstanding or
+offered, and while it is offered or outstanding no syndrome request is
+offered, so a reveal request is always alone.
 
 Timeout and retry
 ~~~~~~~~~~~~~~~~~
 
 A counter runs while any request is outstanding and restarts when a request is
 sent to an empty queue, when a header is accepted and when requests are sent
-again. When it reaches ``TIMEOUT`` cycles:
+again. A peer that holds ``rvl_out_ready`` low therefore delays the count
+until it takes the request. The restart is clk edge 0: the edge at which the
+request moves, or the edge after the one that took the accepted header. A
+header is matched in the cycle after the edge that takes it on ``syn_in``, so
+one taken by edge ``TIMEOUT`` is accepted and a later one is dropped. The
+timeout covers only the wait for headers, so the peer must send an answer's
+payload words right behind its header. If no header is taken by edge
+``TIMEOUT``, at edge ``TIMEOUT`` + 1:
 
 * if the outstanding request is a reveal request, the round ends and the
   position is output as failed (cause 2);
 * otherwise every outstanding syndrome request is sent again, oldest first,
-  with new tags. After ``RETRY_LIMIT`` such repeats without any accepted
-  header, the block is marked failed (cause 3 for every position whose
-  verdict is not yet complete). A step that is running stops at the end of a
-  row group.
+  with new tags. ``rvl_out_valid`` rises for the first repeat at edge
+  ``TIMEOUT`` + 2, or at the edge after a request still offered there has
+  moved, and the count restarts when that repeat moves. A timeout that comes
+  before every repeat has moved sends the outstanding requests again from the
+  oldest, and counts as another repeat. The timeout that follows the
+  ``RETRY_LIMIT``-th repeat without any accepted header (the first timeout when
+  ``RETRY_LIMIT`` is 0) marks the block failed, with cause 3 for every position
+  whose verdict is not yet complete. A step that is running stops at the end
+  of a row group.
 
 Edge pipeline
 -------------
@@ -406,10 +457,11 @@ AHB    ``hclk``  20 ns         40 ns       AHB-Lite slave, bridge front half,
                                            ``irq``
 =====  ========  ============  ==========  ====================================
 
-The clocks are asynchronous. An AHB transfer is captured on hclk and carried
-to the core by a four-phase request and acknowledge handshake through
-``sync_2ff`` synchronizers, with address, data and read data held stable
-while they are sampled. All registers live in the core domain.
+The clocks are asynchronous. In functional mode each clock runs at its
+functional period, at any phase to the other. An AHB transfer is captured on
+hclk and carried to the core by a four-phase request and acknowledge handshake
+through ``sync_2ff`` synchronizers, with address, data and read data held
+stable while they are sampled. All registers live in the core domain.
 
 ``rst_n`` resets the core domain. It is asserted asynchronously and released
 through ``reset_sync`` on clk. The core's synchronized reset is passed to the
@@ -454,17 +506,19 @@ Floorplan and clocking
 ----------------------
 
 The die is an L, the bounding rectangle less its northeast quarter, where the
-privacy amplification engine sits. Utilization, counted as standard cells plus
-macros over the L's core area, starts at 52%. The posterior column sits at the
-east end of the south arm and the message column at the west of the north arm,
-each two pairs of macros whose pin edges face a shared channel. In the message
-column a pair holds the same bit half of bank 0 and bank 1, so their read data
-pins face each other and the bank mux sits between them. Read data registers,
-write registers and the bank mux are placed in the channels. The shifters sit
-between the posterior channels and the lanes, and the lanes at the inner
-corner between both stores. The two 512x32 macros sit on the south edge in
-the west half. Link pins, clk and rst_n are on the west edge, ``key_out`` on
-the notch's edges, and AHB, ``irq`` and test pins on the south edge.
+privacy amplification engine sits. The core lies one die ring inside the die
+on every edge, the notch's two edges included. Utilization, counted as
+standard cells plus macros over the L's core area, starts at 52%. The
+posterior column sits at the east end of the south arm and the message column
+at the west of the north arm, each two pairs of macros whose pin edges face a
+shared channel. In the message column a pair holds the same bit half of bank 0
+and bank 1, so their read data pins face each other and the bank mux sits
+between them. Read data registers, write registers and the bank mux are placed
+in the channels. The shifters sit between the posterior channels and the
+lanes, and the lanes at the inner corner between both stores. The two 512x32
+macros sit on the south edge in the west half. Link pins, clk and rst_n are on
+the west edge, ``key_out`` on the notch's edges, and AHB, ``irq`` and test
+pins on the south edge.
 
 The SRAM read data arrives 6.4 to 6.7 ns after the clock at the slow corner,
 so the read data register sits at the macro pins with only the bank mux in
@@ -500,6 +554,10 @@ TopMetal2.
 
 Release 1.1 ECO
 ---------------
+
+From release 2.0 the block counts stand in the RTL, and the block is laid out
+whole. This section gives how release 1.1 itself was built, which the
+Makefile of commit 1ac7030 still does (``make eco-signoff``).
 
 Release 1.1 (*Block counts*) is built as an ECO on the routed database of
 release 1.0, so that the placement, clock tree and routing that 1.0 signed off
@@ -566,6 +624,10 @@ figure             bound  derivation
 
 Low-power derivative (release 1.2)
 ----------------------------------
+
+This derivative is built from the sources of commit 1ac7030 (``make
+lp-signoff``). It sits on release 1.0's outline and has not been carried over
+to release 2.0's sources or outline.
 
 Release 1.2 is a new implementation of 1.1's function that chip integration
 can drop in where 1.1 sat, with less power and with spare cells for
@@ -824,11 +886,19 @@ this.
 Outline
 ~~~~~~~
 
-The outline is fixed at RTL freeze, and every configuration's floorplan now
-reads the L's corners from ``flow/outline.tcl`` (1.0's, to the database
-unit) instead of sizing them from the netlist. The floorplan stops when the
-netlist's utilization on that outline (cells and macros over the L's core)
-leaves 51% to 53%, since a netlist outside that band no longer fits the
-outline as planned. 1.0's netlist gives 51.9% there. The derivative's
-netlist, with the same synthesis, gives about the same, and the spares add
-0.3 points after the floorplan.
+The bounding rectangle is fixed at RTL freeze (1.0's, to the database unit),
+and every configuration's floorplan reads the L's corners from
+``flow/outline.tcl`` instead of sizing them from the netlist. The die's notch
+corner is the middle of the bounding die, (1,261.92, 1,171.80) um, and the
+core's is that corner moved in by the die ring of 9.60 um in x and 11.34 um
+in y, (1,252.32, 1,160.46) um. 1.0's outline had the core's notch at the
+middle of the bounding core instead, with the ring drawn round it, so that
+its die reached into the engine's quarter.
+
+The floorplan stops when the netlist's utilization on the outline (cells and
+macros over the L's core) leaves 51% to 53%, since a netlist outside that
+band no longer fits the outline as planned. 1.0's netlist gave 51.9% on 1.0's
+outline. The netlist of the present RTL, with 1.1's repairs folded in, gave
+52.0% there and gives 52.3% on the mended outline (run record *Outline notch
+at the die's quarter*). The derivative's spares add 0.3 points after the
+floorplan.

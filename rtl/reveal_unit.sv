@@ -3,7 +3,8 @@
 // once no syndrome request is outstanding. Answers are matched against the
 // oldest outstanding request only, syndrome payloads go to the window state
 // memory, and a timeout either ends a reveal round or sends the outstanding
-// syndrome requests again, up to the retry limit.
+// syndrome requests again, up to the retry limit. A request counts as sent
+// from the cycle it moves on rvl_out, not from the cycle it is offered.
 module reveal_unit (
   input  logic        clk,
   input  logic        rst_n,
@@ -58,6 +59,7 @@ module reveal_unit (
   logic [16:0] released;
   logic [3:0]  slot_tag [SLOTS];
   logic [3:0]  tag;
+  logic [3:0]  block_number;
   logic        reveal_pending;
   logic        reveal_outstanding;
   logic [3:0]  reveal_tag;
@@ -93,8 +95,11 @@ module reveal_unit (
   logic [31:0] reveal_word;
   logic [31:0] syndrome_word;
 
+  // A syndrome request carries the block number where a reveal request has its
+  // round, so that a late answer from an earlier block matches no request of
+  // the next 15 blocks.
   assign reveal_word = {1'b1, session, tag, reveal_round, reveal_position};
-  assign syndrome_word = {1'b0, session, tag, 4'd0, send_position[15:0]};
+  assign syndrome_word = {1'b0, session, tag, block_number, send_position[15:0]};
   assign request_word = launch_reveal ? reveal_word : syndrome_word;
 
   // A request goes only into an empty output register. rvl_out_ready then
@@ -112,12 +117,19 @@ module reveal_unit (
     end
   end
 
-  // Tag counter, reset only by rst_n
+  // Tag and block number, reset only by rst_n
+  // The first block after the reset is block 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag <= '0;
-    end else if (launch) begin
-      tag <= tag + 4'd1;
+      block_number <= 4'hf;
+    end else begin
+      if (launch) begin
+        tag <= tag + 4'd1;
+      end
+      if (block_start) begin
+        block_number <= block_number + 4'd1;
+      end
     end
   end
 
@@ -185,11 +197,20 @@ module reveal_unit (
   logic [31:0] syndrome_header;
 
   assign reveal_header = {1'b1, session, reveal_tag, reveal_round, reveal_position};
-  assign syndrome_header = {1'b0, session, slot_tag[head_position[2:0]], 4'd0, head_position[15:0]};
+  assign syndrome_header = {1'b0, session, slot_tag[head_position[2:0]], block_number, head_position[15:0]};
   assign expected_header = reveal_outstanding ? reveal_header : syndrome_header;
 
+  // Sent requests
+  // A request still in the output register has not been sent. While any
+  // request is outstanding, that register can hold only the newest one.
+  logic        syndrome_sent;
+  logic        reveal_sent;
+
+  assign syndrome_sent = syndrome_outstanding && !(rvl_out_valid && send_position == head_position + 17'd1);
+  assign reveal_sent = reveal_outstanding && !rvl_out_valid;
+
   assign header_expected = !receiving_syndrome && !receiving_reveal;
-  assign header_accepted = input_valid && !halted && header_expected && (reveal_outstanding || syndrome_outstanding) && (input_word == expected_header);
+  assign header_accepted = input_valid && !halted && header_expected && (reveal_outstanding ? reveal_sent : syndrome_sent) && (input_word == expected_header);
   assign reveal_accepted = header_accepted && reveal_outstanding;
   assign syndrome_accepted = header_accepted && !reveal_outstanding;
   assign drop = input_valid && (halted || (header_expected && !header_accepted));
@@ -245,11 +266,12 @@ module reveal_unit (
   end
 
   // Timeout
-  // The count restarts whenever the queue is empty, so a request sent to an
-  // empty queue, an accepted header and a retry all start it from zero.
+  // The count restarts whenever no sent request is outstanding, so a request
+  // that moves to an empty queue, an accepted header and a retry all start it
+  // from zero.
   logic waiting;
 
-  assign waiting = !halted && (syndrome_outstanding || reveal_outstanding);
+  assign waiting = !halted && (syndrome_sent || reveal_sent);
   assign expired = waiting && !header_accepted && (wait_count == timeout);
 
   always_ff @(posedge clk or negedge rst_n) begin
