@@ -583,7 +583,8 @@ fault the review showed in it, and the design changed as its row says.
        dropped, and no other request is offered before it has moved. The
        design does so already, since the next block's queue starts empty
        and a request is loaded only into an empty output register.
-     - ``stalled_link`` (the reveal request held past its block's end)
+     - not covered: the bench checks when a request is raised, and its peer
+       leaves such a request unanswered
    * - V-4
      - "A reveal request is only sent with no syndrome request outstanding"
        allowed a reveal request queued behind a syndrome request that was

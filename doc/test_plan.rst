@@ -34,9 +34,11 @@ These checks are made all the time, whatever the run drives.
        has cause 3.
    * - requests
      - The session is the working ``SESSION``, and the tag is one more than
-       the last request's (0 after a core reset). Syndrome requests ask for
-       positions 0 to N+1 in ascending order, each only once position n-8 is
-       out. No request comes outside a block or after a failed position. A
+       the last request's (0 after a core reset). A syndrome request carries
+       the block number, the block starts since the core reset mod 16.
+       Syndrome requests ask for positions 0 to N+1 in ascending order, each
+       only once position n-8 is out. No request is raised outside a block or
+       after a failed position. A
        reveal request is raised only after every syndrome header has been
        accepted, and the other way round.
    * - handshakes
@@ -64,7 +66,8 @@ Runs
 
 Each run is one ``+test=NAME`` entry of the bench in ``design.json``. The
 review columns refer to *Jaufen-LDPC design review* (DR-n from the first
-review, R2-n from the second).
+review, R2-n from the second, V-n from the review of release 2.0 in the DR
+column).
 
 .. list-table::
    :header-rows: 1
@@ -129,6 +132,11 @@ review, R2-n from the second).
      - Case ``lane_magnitude``: N = 3 at a QBER of 2.5%, M = 5, R = 8, three iterations, near the decoding threshold. New check messages take magnitudes across 0 to 7, and position 0 passes only after three reveal rounds. Random gaps and ready on all four links.
      - Bit-exact output and reveal requests. A position's reveal requests carry rounds 1, 2, ... in order, and its status word counts the rounds whose answers were pinned. Some position needs two rounds or more.
      -
+     -
+   * - ``stalled_link``
+     - Case ``syndrome_stall`` (N = 3, ``TIMEOUT`` 195) with ``rvl_out_ready`` held low for 276 cycles at the first request and the answer 126 edges after it moves, at ``RETRY_LIMIT`` 0 and 1. Case ``reveal_stall``: the reveal request held for 425 cycles and answered 2 edges after it moves. Blocks of 6 and 7 positions at ``TIMEOUT`` 20,000 with the peer's channel held, then case ``late_answer`` in the same session, then the backlog in request order. Headers at edges ``TIMEOUT`` and ``TIMEOUT`` + 1 after the move, for a syndrome and for a reveal request.
+     - No repeat and no drop while a request waits on ``rvl_out``, and every position passes. Position 0 of ``reveal_stall`` passes with one round. The third block's words differ from the failed blocks', their 16 answers are dropped (``DROPPED`` 208, ``IRQ_STATUS`` bit 0, ``irq``), and it passes. A header at edge ``TIMEOUT`` is accepted. One at ``TIMEOUT`` + 1 is dropped, with one round of repeats whose valid rises at edge ``TIMEOUT`` + 2, or with cause 2 for a reveal request.
+     - V-1, V-6
      -
 
 Run ``lane_magnitude`` answers a mutant that the other runs left alive: bit 1

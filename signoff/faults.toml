@@ -98,3 +98,14 @@ fails = "bench:run/test=short_blocks,seed=9"
 name = "carry_lost"
 patch = "tests/faults/carry_lost.patch"
 fails = "bench:run/test=reveal,seed=2"
+
+# Release 2.0 link repairs
+[[fault]]
+name = "timeout_from_offer"
+patch = "tests/faults/timeout_from_offer.patch"
+fails = "bench:run/test=stalled_link,seed=12"
+
+[[fault]]
+name = "block_number_dropped"
+patch = "tests/faults/block_number_dropped.patch"
+fails = "bench:run/test=stalled_link,seed=12"
