@@ -898,7 +898,8 @@ its die reached into the engine's quarter.
 The floorplan stops when the netlist's utilization on the outline (cells and
 macros over the L's core) leaves 51% to 53%, since a netlist outside that
 band no longer fits the outline as planned. 1.0's netlist gave 51.9% on 1.0's
-outline. The netlist of the present RTL, with 1.1's repairs folded in, gave
-52.0% there and gives 52.3% on the mended outline (run record *Outline notch
-at the die's quarter*). The derivative's spares add 0.3 points after the
+outline. The netlist of the RTL with 1.1's registers folded in gave
+52.0% there and 52.3% on the mended outline (run record *Outline notch at
+the die's quarter*), and release 2.0's netlist, with the link repairs too,
+gives 52.4% (*First layout of release 2.0*). The derivative's spares add 0.3 points after the
 floorplan.

@@ -547,7 +547,7 @@ standard-cell area without the macros.
      - 0
      -
    * - :doc:`outline`
-     - 6e9b323 on branch outline
+     - 6e9b323
      - placement; check-floorplan passed, early check PARTIAL with nothing failed
      - +0.253
      - 0.000
@@ -559,3 +559,29 @@ standard-cell area without the macros.
      -
      -
      - 969,987
+   * - :doc:`link-repairs-2.0`
+     - f149204 (before) and 8577c7a (after)
+     - bench only; ``stalled_link`` fails before the repairs and passes after, whole bench 16 of 16
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`build-2.0`
+     - empty build folder, layout inputs of c7236a0
+     - GDS; first attempt stopped in the ECO route (repair_antennas crash), second passed; own checks passed
+     - +0.437 (flow's report)
+     - 0.000
+     - +0.052 (flow's report)
+     - 0.37
+     -
+     - 0 / 0
+     - 240
+     - 0
+     - 0
+     - 1,127,905

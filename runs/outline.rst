@@ -34,8 +34,8 @@ placed instance in the die's northeast quarter.
 Runs
 ----
 
-All runs used four threads in the branch's own build folder, with the
-netlist synthesized from the RTL of f149204 (1.1's repairs folded in). The
+All runs used four threads in a build folder of their own, with the
+netlist synthesized from the RTL of f149204 (1.1's registers folded in). The
 bad input is the old outline's floorplan and placement, made by ``make
 floorplan`` and ``make place`` at f149204. The check as it stood passed it.
 The new check (a9bf429, with the old ``flow/outline.tcl``) fails it twice::
