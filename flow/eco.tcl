@@ -17,8 +17,41 @@ set channel [open $report_dir/${target_stage}_routed_electrical.txt w]
 puts $channel $electrical
 close $channel
 
+# Registers on branch nets
+# The tree builder leaves a few registers on a branch net of the tree, up to 750 um from its
+# buffer, and the clock edge at the farthest reached 169 ps at the typical corner against the
+# 150 ps limit. Registers farther than this from the branch buffer get a leaf buffer beside them.
+set sink_reach 300.0
+set units [[block] getDefUnits]
+set far_sinks {}
+foreach net [[block] getNets] {
+    set driver ""
+    set buffers 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[string match sg13g2_*df* [$master getName]]} {
+            lappend sinks $iterm
+        } elseif {[$master getType] ne "CORE_ANTENNACELL"} {
+            incr buffers
+        }
+    }
+    if {$driver eq "" || !$buffers || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    lassign [pin_location $driver] x y
+    set far {}
+    foreach iterm $sinks {
+        lassign [pin_location $iterm] sink_x sink_y
+        if {abs($sink_x - $x) + abs($sink_y - $y) > $sink_reach * $units} { lappend far $iterm }
+    }
+    if {[llength $far]} { lappend far_sinks [$net getName] $far }
+}
+puts "[expr {[llength $far_sinks] / 2}] branch nets with registers beyond $sink_reach um of their buffer"
+
 # A clean routed design passes unchanged
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && ![string match *VIOLATED* $electrical]} {
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && ![string match *VIOLATED* $electrical]
+        && ![llength $far_sinks]} {
     puts "no violation after routing, the routed database stands"
     report_timing_summary $target_stage
     report_design $target_stage
@@ -42,6 +75,24 @@ foreach net [[block] getNets] {
 remove_fillers
 set_global_routing_layers
 global_route -start_incremental
+
+set leaf_count 0
+foreach {name far} $far_sinks {
+    set sum_x 0.0
+    set sum_y 0.0
+    set leaf_pins {}
+    foreach iterm $far {
+        lassign [pin_location $iterm] sink_x sink_y
+        set sum_x [expr {$sum_x + $sink_x}]
+        set sum_y [expr {$sum_y + $sink_y}]
+        lappend leaf_pins [sta_pin $iterm]
+    }
+    set leaf clock_leaf_${target_stage}_$leaf_count
+    set location [list [expr {$sum_x / [llength $far] / $units}] [expr {$sum_y / [llength $far] / $units}]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $leaf_pins -buffer_name $leaf -net_name ${leaf}_net -location $location
+    puts "$name: $leaf (sg13g2_buf_4) takes its [llength $far] registers beyond $sink_reach um"
+    incr leaf_count
+}
 # Routing the repaired nets again moves slack by up to 0.1 ns either way, so the ECO keeps a wider
 # setup margin than global route, and a hold delay cell goes only where setup keeps that margin.
 set hold_before [hold_buffer_count]
