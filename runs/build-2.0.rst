@@ -54,9 +54,35 @@ had no overflow, with Metal2 at 44% and Metal3 at 41% of their resources.
 Cell area at the final stage is 1,127,905 um2 (1.1: 1,128,012 um2). 38,315
 logic cells came out of synthesis.
 
-The own checks passed on this build's final database: ``make check-layout``
+Clock pin edges on branch nets
+------------------------------
+
+A first sign-off run on a clean clone's build of the same inputs (final DEF
+byte-identical, sha256 09724ef3...) failed one check:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/typ_1p20V_25C: 169.48 ps (at most 150), posterior_read_q[126]$_DFF_P_/CLK; 2 of 9157 pins over
+
+Everything it had reached by then passed: lock, rebuilt, design, size,
+structure, antenna, equiv, placement, parasitics, electrical, slack, corners,
+lvs, exceptions, constrained, sdc, routing, crossings, grid, bench, coverage
+and macros. It was stopped there to free the machine for the repaired build.
+
+Both registers hang directly on ``clknet_7_84_0_clk_regs``, a branch net whose
+buf_16 (at x = 1,729.9 um) drives five leaf buffers, and the farther one sits
+747 um from it at x = 2,476.8 um. Two more branch nets, ``clknet_7_85_0`` and
+``clknet_7_87_0``, carry registers 300 um or more from their buffer, 8
+registers on the three nets in all. The ECO round now gives each such group a
+buf_4 at its centroid before timing repair (``flow/eco.tcl``, commit
+689ac18), so that the long branch wire ends at a buffer's input and the
+registers see a short leaf. The ECO stage ran again from the saved routed
+database.
+
+The own checks passed on this build's final database before the repair: ``make check-layout``
 (clk skew 0.367, 0.246 and 0.203 ns at slow, typical and fast, hclk 0.010 ns,
 SRAM clock lead 1.098 to 1.232 ns at slow, no TopMetal2, no withdrawn shape),
 ``make scan-shift`` through all 16 chains, and the four-state reset
-simulation of the netlist. The release run (runs/release-2.0.rst) builds the
-same inputs again in a clean clone and signs them off.
+simulation of the netlist. The sign-off of the repaired build is recorded in
+runs/signoff-2.0.rst.
