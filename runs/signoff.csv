@@ -2,19 +2,19 @@ name,figure,value
 jaufen_ldpc,bench_cycles_per_position,24211
 jaufen_ldpc,bench_iteration_stall_cycles,0
 jaufen_ldpc,bench_row_group_cycles,40
-jaufen_ldpc,cell_area_um2,1.12116e+06
+jaufen_ldpc,cell_area_um2,1.12794e+06
 jaufen_ldpc,core_area_um2,5.81307e+06
 jaufen_ldpc,die_area_um2,5.91487e+06
 jaufen_ldpc,excepted_endpoints,332
 jaufen_ldpc,exceptions,16
-jaufen_ldpc,hold_slack_ns,0.051943
+jaufen_ldpc,hold_slack_ns,0.030836
 jaufen_ldpc,max_delays_ns,48.695
 jaufen_ldpc,period_ns,8.695
-jaufen_ldpc,power_mw,113.089
-jaufen_ldpc,setup_slack_ns,0.643698
-jaufen_ldpc,synth_cells,47668
-jaufen_ldpc,timed_endpoints,42025
-jaufen_ldpc,wire_length_um,4.11091e+06
+jaufen_ldpc,power_mw,113.551
+jaufen_ldpc,setup_slack_ns,0.522912
+jaufen_ldpc,synth_cells,48167
+jaufen_ldpc,timed_endpoints,42330
+jaufen_ldpc,wire_length_um,4.09531e+06
 jaufen_ldpc_lp,bench_cycles_per_position,24211
 jaufen_ldpc_lp,bench_iteration_stall_cycles,0
 jaufen_ldpc_lp,bench_row_group_cycles,40
