@@ -585,3 +585,16 @@ standard-cell area without the macros.
      - 0
      - 0
      - 1,127,905
+   * - :doc:`signoff-2.0`
+     - development build, layout inputs of 689ac18, views at 136a9b7; clean clone's DEF equal
+     - SIGNOFF PASS (31 passed), every own check passed
+     - +0.523
+     - 0.000
+     - +0.031
+     - 0.42
+     - 0
+     - 0 / 0
+     - 240
+     - 0
+     - 0
+     - 1,127,942

@@ -16,8 +16,7 @@ protocol and the outline that releases 1.0, 1.1 and 1.2 all have.
 <img src="doc/images/layout.png" alt="Routed jaufen_ldpc" width="560">
 
 *Routed block of release 2.0 (development build of the layout inputs of
-commit c7236a0, before the ECO round gave three branch nets' registers a leaf
-buffer; drawn by flow/pictures.tcl). The message column sits in the north arm and the
+commit 689ac18, the signed-off database; drawn by flow/pictures.tcl). The message column sits in the north arm and the
 posterior column at the east of the south arm. Cyan is message read data,
 yellow message write data, magenta posterior read data through the forward
 shifter, orange posterior write data through the inverse shifter, and green
